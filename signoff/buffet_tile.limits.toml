@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.020]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"              # 70 x 105 um on the placement grid: the tile's cells at 62% utilization, fixed at RTL freeze
+max = 7352.0

@@ -79,3 +79,8 @@ min = 1.0
 [[goal]]
 figure = "bench_child_reads_per_cycle"   # FIGURE child_reads_per_cycle
 min = 32.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"              # 350 um square: eight tiles at 62% utilization, channels, spine and margins, fixed at RTL freeze
+max = 122500.0
