@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 FLOW_ROOT := build/flow
 FLOW_LEVELS := buffet_tile operand_buffet
-FLOW_STAGES := floorplan pdn scan place cts route final
+FLOW_STAGES := floorplan pdn scan place cts route eco final
 FLOW_COMMON := flow/setup.tcl flow/report.tcl flow/pins.tcl
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
@@ -32,6 +32,7 @@ flow_scripts_scan = flow/scan_swap.tcl
 flow_scripts_place = flow/place.tcl flow/scan_stitch.tcl
 flow_scripts_cts = flow/cts.tcl $(wildcard flow/$(1)/clock_tree.tcl)
 flow_scripts_route = flow/route.tcl
+flow_scripts_eco = flow/eco.tcl
 flow_scripts_final = flow/final.tcl
 
 # Database each stage starts from
@@ -41,7 +42,8 @@ flow_start_scan = $(FLOW_ROOT)/$(1)/pdn.odb
 flow_start_place = $(FLOW_ROOT)/$(1)/scan.odb
 flow_start_cts = $(FLOW_ROOT)/$(1)/place.odb
 flow_start_route = $(FLOW_ROOT)/$(1)/cts.odb
-flow_start_final = $(FLOW_ROOT)/$(1)/route.odb
+flow_start_eco = $(FLOW_ROOT)/$(1)/route.odb
+flow_start_final = $(FLOW_ROOT)/$(1)/eco.odb
 
 # Timing corners of each stage: placement times the slow corner, and the stages from the clock
 # tree on repair hold at the fast corner too
@@ -51,6 +53,7 @@ flow_corners_scan := slow
 flow_corners_place := slow
 flow_corners_cts := slow fast
 flow_corners_route := slow fast
+flow_corners_eco := slow fast
 flow_corners_final := slow fast
 
 flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_ROOT)/$(1) FLOW_ROOT=$(FLOW_ROOT) FLOW_START=$(2) FLOW_CORNERS="$(3)"
@@ -182,9 +185,9 @@ flow-congestion: $(foreach level,$(FLOW_LEVELS),$(FLOW_ROOT)/$(level)/reports/gl
 # The tiles' PE pins at the top, timed one corner a session as sign-off does
 .PHONY: flow-pe-report
 flow-pe-report: $(FLOW_ROOT)/operand_buffet/final.odb
-	$(foreach corner,slow fast,$(call flow_env,operand_buffet,$<,$(corner)) \
-		$(call layout,flow/pe_report.tcl,$(FLOW_ROOT)/operand_buffet/pe_report_$(corner).log) &&) true
-	@grep -h "^PE_REPORT" $(FLOW_ROOT)/operand_buffet/pe_report_*.log
+	$(foreach mode,func shift,$(foreach corner,slow fast,FLOW_MODE=$(mode) $(call flow_env,operand_buffet,$<,$(corner)) \
+		$(call layout,flow/pe_report.tcl,$(FLOW_ROOT)/operand_buffet/pe_report_$(mode)_$(corner).log) &&)) true
+	@grep -h "^PE_REPORT\|^PE_WINDOW" $(FLOW_ROOT)/operand_buffet/pe_report_*.log
 
 # SCAN SHIFT
 # Every chain of the finished netlists shifted in the simulator on the kit's cell models, the

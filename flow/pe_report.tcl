@@ -1,3 +1,6 @@
+# The mode's constraints come from make, func by default
+set mode [expr {[info exists env(FLOW_MODE)] ? $env(FLOW_MODE) : "func"}]
+set sdc_file constraints/$env(FLOW_LEVEL)_$mode.sdc
 source flow/setup.tcl
 read_spef $build/final.spef
 
@@ -12,7 +15,7 @@ proc spread {values} {
 }
 
 file mkdir $build/reports
-set channel [open $build/reports/pe_pins_$corner.rpt w]
+set channel [open $build/reports/pe_pins_${mode}_$corner.rpt w]
 
 # CLOCK ARRIVALS
 set early {}
@@ -22,7 +25,7 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     lappend early [get_property $pin arrival_min_rise]
     lappend late [get_property $pin arrival_max_rise]
 }
-puts $channel "corner $corner"
+puts $channel "mode $mode, corner $corner"
 puts $channel "top flops early [spread $early] ps, late [spread $late] ps"
 for {set tile 0} {$tile < 8} {incr tile} {
     set pin [get_pins u_tile_$tile/clk]
@@ -51,9 +54,54 @@ foreach pin [get_pins u_tile_*/pe_*] {
     puts $channel [format "%s %.1f %.1f %.1f %.1f %s" [get_full_name $pin] [get_property $hold_path slack] \
         [get_property $setup_path slack] $shortest $longest [join [dict values $cells] ,]]
 }
+# OUTPUTS
+# Delay from each tile's PE output pin to its port, early and late
+puts $channel "output pin_to_port_min pin_to_port_max"
+foreach port [get_ports pe_*] {
+    if {[get_property $port direction] ne "output"} continue
+    set path [find_timing_paths -to $port -path_delay max]
+    set source ""
+    foreach point [get_property $path points] {
+        set object [get_property $point pin]
+        if {![get_property $object is_port] && [string match u_tile_*/pe_* [get_full_name $object]]} { set source $object }
+    }
+    if {$source eq ""} { error "no tile pin on the path to [get_full_name $port]" }
+    set shortest [expr {min([get_property $port arrival_min_rise], [get_property $port arrival_min_fall]) - min([get_property $source arrival_min_rise], [get_property $source arrival_min_fall])}]
+    set longest [expr {max([get_property $port arrival_max_rise], [get_property $port arrival_max_fall]) - max([get_property $source arrival_max_rise], [get_property $source arrival_max_fall])}]
+    puts $channel [format "%s %.1f %.1f" [get_full_name $port] $shortest $longest]
+}
+
+# WINDOW
+# For each tile, the PE pin with the least hold slack and the one with the least setup slack:
+# the data's earliest and latest arrival there against the times that the tile's view requires
+set windows {}
+foreach pin [get_pins u_tile_*/pe_*] {
+    if {[get_property $pin direction] ne "input"} continue
+    regexp {^u_tile_([0-9]+)/} [get_full_name $pin] -> tile
+    set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+    set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set hold_slack [get_property [find_timing_paths -to $pin -path_delay min] slack]
+    set setup_slack [get_property [find_timing_paths -to $pin -path_delay max] slack]
+    if {![dict exists $windows $tile hold] || $hold_slack < [lindex [dict get $windows $tile hold] 1]} {
+        dict set windows $tile hold [list [get_full_name $pin] $hold_slack $early [expr {$early - $hold_slack}]]
+    }
+    if {![dict exists $windows $tile setup] || $setup_slack < [lindex [dict get $windows $tile setup] 1]} {
+        dict set windows $tile setup [list [get_full_name $pin] $setup_slack $late [expr {$late + $setup_slack}]]
+    }
+}
+puts $channel "tile earliest hold_required hold_slack latest setup_required setup_slack hold_pin setup_pin"
+foreach tile [lsort -integer [dict keys $windows]] {
+    lassign [dict get $windows $tile hold] hold_pin hold_slack early hold_required
+    lassign [dict get $windows $tile setup] setup_pin setup_slack late setup_required
+    set line [format "u_tile_%d %.1f %.1f %.1f %.1f %.1f %.1f %s %s" $tile $early $hold_required $hold_slack \
+        $late $setup_required $setup_slack $hold_pin $setup_pin]
+    puts $channel $line
+    puts "PE_WINDOW $mode $corner $line"
+}
+
 with_output_to_variable hold { report_checks -path_delay min -to [get_pins u_tile_*/pe_*] -format full_clock_expanded -digits 1 }
 with_output_to_variable setup { report_checks -path_delay max -to [get_pins u_tile_*/pe_*] -format full_clock_expanded -digits 1 }
 puts $channel $hold
 puts $channel $setup
 close $channel
-puts "PE_REPORT $corner: hold [format %.1f [sta::worst_slack -min]] setup [format %.1f [sta::worst_slack -max]] ps over the design"
+puts "PE_REPORT $mode $corner: hold [format %.1f [sta::worst_slack -min]] setup [format %.1f [sta::worst_slack -max]] ps over the design"

@@ -25,22 +25,17 @@ if {$settings(fences_after_placement) eq "drop"} {
 source flow/scan_stitch.tcl
 
 # PORT BUFFERS
-# Inputs that pass the level straight to a block pin get a buffer each. Left to repair, most of the
-# top's PE inputs ran unbuffered to the tile pins, where the slow edge from the port raised the
-# tile's hold constraint by about 20 ps at FF.
-foreach bus $settings(buffered_ports) {
-    foreach name [port_bits $bus] {
-        insert_buffer -net [[[$block findBTerm $name] getNet] getName] -buffer_cell $settings(port_buffer) \
-            -buffer_name port_buffer -net_name port_net
-    }
-}
+# buffer_ports gives each input but the clocks, and each output where the level asks for it, a
+# buffer that repair may size but never takes out, as it does buffers put in by hand. In the
+# tile, hold repair had left 18 inputs wired straight into logic.
+set directions {}
+if {$settings(buffer_inputs)} { lappend directions -inputs }
+if {$settings(buffer_outputs)} { lappend directions -outputs }
+if {[llength $directions]} { buffer_ports {*}$directions -buffer_cell $settings(port_buffer) }
 
-# A level that buffers all its inputs takes buffer_ports, whose buffers stand at the pins and
-# which repair may size but never takes out, as it does buffers put in by hand. In the tile,
-# hold repair had left 18 inputs wired straight into logic.
-if {[info exists settings(buffer_inputs)] && $settings(buffer_inputs)} {
-    buffer_ports -inputs -buffer_cell $settings(port_buffer)
-}
+# Where the level asks for it, each port buffer then moves into the margin beside its pin, which
+# the legalizer would otherwise leave wherever the placer had put the port's first load
+if {$settings(port_buffer_depth) > 0} { place_port_buffers $settings(port_buffer_depth) }
 
 # ELECTRICAL REPAIR
 # Buffer trees for the reset, the scan enable and the select fan-outs, and slew and load limits

@@ -30,18 +30,5 @@ detailed_route -output_drc $build/reports/route_drc.rpt
 save_and_extract
 report_stage detailed_route
 
-# ROUTED REPAIR
-# Extraction moves hold at the fast corner by a few ps from the global route's estimate. What
-# misses then is repaired on the extracted wires, and only the nets it touched are routed again.
-if {[sta::worst_slack -min] < 0 || [sta::worst_slack -max -corner slow] < 0} {
-    global_route -start_incremental
-    repair_timing -setup
-    repair_hold
-    join_fences
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $build/reports/route_drc.rpt
-    save_and_extract
-}
 report_stage route
 report_clock_tree route_clock_tree

@@ -44,7 +44,7 @@ if {[file extension $start] eq ".odb"} {
 }
 # Behind the clock tree the port budgets count from its mean arrival, so the constraints are
 # read with the tree marked as built and the clocks propagated
-set clock_tree_built [expr {[file rootname [file tail $start]] in {cts route final}}]
+set clock_tree_built [expr {[file rootname [file tail $start]] in {cts route eco final}}]
 # A stage may name other constraints before it sources this file
 if {![info exists sdc_file]} { set sdc_file $settings(sdc) }
 read_sdc $sdc_file
@@ -103,4 +103,54 @@ proc repair_hold {} {
     set_false_path -hold -to $hops
     repair_timing -hold -hold_margin $settings(hold_margin)
     unset_path_exceptions -hold -to $hops
+}
+
+# The buffer that buffer_ports put between a port and its logic, or NULL
+proc port_buffer_of {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { return NULL }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} { return NULL }
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return NULL }
+    return $inst
+}
+
+# Moves each port buffer to the given depth inside the die edge of its pin, level with the pin,
+# and legalizes it there. A port that drives or reads logic without a buffer of its own is an error.
+proc place_port_buffers {depth} {
+    global block dbu
+    set die [$block getDieArea]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set moved 0
+    set missing {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+        set inst [port_buffer_of $bterm]
+        if {$inst eq "NULL"} { lappend missing [$bterm getName]; continue }
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inset [expr {round($depth * $dbu)}]
+        set distances [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
+            [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north]
+        set edge [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+        switch $edge {
+            west  { set x [expr {[$die xMin] + $inset}] }
+            east  { set x [expr {[$die xMax] - $inset}] }
+            south { set y [expr {[$die yMin] + $inset}] }
+            north { set y [expr {[$die yMax] - $inset}] }
+        }
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {$x - $width / 2}] $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    if {[llength $missing]} { error "ports without a buffer of their own: [lrange $missing 0 9] ([llength $missing] in all)" }
+    puts "port buffers: $moved moved beside their pins"
 }

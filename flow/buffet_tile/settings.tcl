@@ -23,8 +23,9 @@ set settings(blocks) {}
 # PLACEMENT
 set settings(density) 0.70
 set settings(fences_after_placement) keep  ;# child columns take in the new cells that stand in them
-set settings(buffered_ports) {}
-set settings(buffer_inputs) 1             ;# every input but the clock, at its pin
+set settings(buffer_inputs) 1
+set settings(buffer_outputs) 0
+set settings(port_buffer_depth) 0
 set settings(port_buffer) BUFx2_ASAP7_75t_L
 
 # CLOCK TREE

@@ -68,12 +68,13 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
-# The tile's M6 straps are its supply pins, joined from the M7 straps that cross them. Over
-# the tiles a second set of M7 pairs falls between those of the core grid, so each M6 strap
-# is fed every 10 um on each rail, and no more than 7.5 um from either end.
+# The tile's M6 straps are its supply pins, joined from the M7 straps that cross them. The core
+# grid stops at each tile, so the tile's own grid carries M7 pairs at half the core pitch: those
+# at the core grid's offsets continue its straps across the tile, and the others fall between
+# them. Each M6 strap is then fed every 10 um on each rail, and no more than 7.5 um from either end.
 define_pdn_grid -name tiles -macro -cells buffet_tile -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing [expr {5.0 - 0.544}] -pitch $settings(strap_pitch) \
-    -offset 12.5 -starts_with POWER
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing [expr {5.0 - 0.544}] \
+    -pitch [expr {$settings(strap_pitch) / 2}] -offset 2.5 -starts_with POWER
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 

@@ -27,7 +27,9 @@ set settings(blocks) {buffet_tile}
 # PLACEMENT
 set settings(density) 0.60
 set settings(fences_after_placement) drop  ;# the fences shape global placement only
-set settings(buffered_ports) {pe_rd_valid pe_rd_offset pe_rd_shrink pe_credit}  ;# straight to the tiles
+set settings(buffer_inputs) 1
+set settings(buffer_outputs) 1
+set settings(port_buffer_depth) 4.0       ;# into the margins, half their width
 set settings(port_buffer) BUFx2_ASAP7_75t_R
 
 # CLOCK TREE
