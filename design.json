@@ -66,7 +66,7 @@
       "+test=ctrl_reset",
       "+test=ctrl_core_reset",
       "+test=march",
-      "+test=march_fault +stuck_instance=u_sram_5 +stuck_word=171 +stuck_bit=77 +stuck_value=1 +stuck_instance_b=u_sram_6 +stuck_word_b=84 +stuck_bit_b=70 +stuck_value_b=0",
+      "+test=march_fault +stuck_instance=u_sram_5 +stuck_word=171 +stuck_bit=77 +stuck_value=1 +stuck_instance_b=u_sram_6 +stuck_word_b=84 +stuck_bit_b=70 +stuck_value_b=0 +stuck_each=1",
       "+test=modes",
       "+test=random +seed=1"
     ]

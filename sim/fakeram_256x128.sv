@@ -28,6 +28,10 @@ module fakeram_256x128 (
   // and the same names ending in _b for the second). The cell is forced back
   // at every falling edge, so a write never reaches the next read. With no
   // such plusarg the model is unchanged.
+  // With +stuck_each=1, every instance that no name picks gets one stuck cell
+  // of its own, from the digit after u_sram_ in its path: macro M holds word
+  // 36*M + 3, bit (17*M + 9) mod 128, stuck at M mod 2. A March then has to
+  // report each macro with its own address.
   reg       stuck_on [0:1];
   reg [7:0] stuck_word [0:1];
   reg [6:0] stuck_bit [0:1];
@@ -73,6 +77,24 @@ module fakeram_256x128 (
       stuck_word[1] = word[7:0];
       stuck_bit[1] = bit_index[6:0];
       stuck_value[1] = value[0];
+    end
+
+    if ($value$plusargs("stuck_each=%d", value) && value != 0 && !stuck_on[0] && !stuck_on[1]) begin
+      int macro;
+      macro = -1;
+      for (int start = 0; start + 7 < path.len(); start++) begin
+        if (path.substr(start, start + 6) == "u_sram_" && path[start + 7] >= 8'h30 && path[start + 7] <= 8'h37) begin
+          macro = path[start + 7] - 8'h30;
+        end
+      end
+      if (macro < 0) begin
+        $display("BENCH FAIL %m: +stuck_each finds no u_sram_ digit in the path");
+      end else begin
+        stuck_on[0] = 1'b1;
+        stuck_word[0] = 8'(36 * macro + 3);
+        stuck_bit[0] = 7'((17 * macro + 9) % 128);
+        stuck_value[0] = 1'(macro % 2);
+      end
     end
 
     for (int fault = 0; fault < 2; fault++) begin

@@ -8,7 +8,7 @@ BENCH_DEPTH12_RUNS := workload
 
 # Plus arguments of one run, the clock period last as sign-off passes it
 BENCH_FAULT_ARGS := +stuck_instance=u_sram_5 +stuck_word=171 +stuck_bit=77 +stuck_value=1 \
-	+stuck_instance_b=u_sram_6 +stuck_word_b=84 +stuck_bit_b=70 +stuck_value_b=0
+	+stuck_instance_b=u_sram_6 +stuck_word_b=84 +stuck_bit_b=70 +stuck_value_b=0 +stuck_each=1
 bench_args = +test=$(1) $(if $(filter random,$(1)),+seed=1) $(if $(filter march_fault,$(1)),$(BENCH_FAULT_ARGS)) \
 	+period_ns=$(BENCH_PERIOD_NS)
 
@@ -42,12 +42,10 @@ bench-filelists:
 # SIMULATOR
 bench: bench-filelists
 	@rm -f $(BENCH_DIR)/sim_summary.txt
-	@for run in $(BENCH_RUNS); do \
-	  $(call bench_run,$(call simulate,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(call bench_args,$$run)),$(BENCH_DIR)/sim_$$run.log,$$run,$(BENCH_DIR)/sim_summary.txt); \
-	done
-	@for run in $(BENCH_DEPTH12_RUNS); do \
-	  $(call bench_run,$(call simulate,$(BENCH_DIR)/files_depth12.f,$(BENCH_TOP),$(call bench_args,$$run)),$(BENCH_DIR)/sim_depth12_$$run.log,depth12_$$run,$(BENCH_DIR)/sim_summary.txt); \
-	done
+	@$(foreach run,$(BENCH_RUNS),\
+	  $(call bench_run,$(call simulate,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(call bench_args,$(run))),$(BENCH_DIR)/sim_$(run).log,$(run),$(BENCH_DIR)/sim_summary.txt);)
+	@$(foreach run,$(BENCH_DEPTH12_RUNS),\
+	  $(call bench_run,$(call simulate,$(BENCH_DIR)/files_depth12.f,$(BENCH_TOP),$(call bench_args,$(run))),$(BENCH_DIR)/sim_depth12_$(run).log,depth12_$(run),$(BENCH_DIR)/sim_summary.txt);)
 	@! grep -q '^FAIL' $(BENCH_DIR)/sim_summary.txt
 
 # VERILATOR
@@ -63,10 +61,8 @@ $(BENCH_DIR)/verilator_depth12/Vbench: $(BENCH_FILES) | bench-filelists
 
 bench-verilator: $(BENCH_DIR)/verilator/Vbench $(BENCH_DIR)/verilator_depth12/Vbench
 	@rm -f $(BENCH_DIR)/verilator_summary.txt
-	@for run in $(BENCH_RUNS); do \
-	  $(call bench_run,$(BENCH_DIR)/verilator/Vbench $(call bench_args,$$run),$(BENCH_DIR)/verilator_$$run.log,$$run,$(BENCH_DIR)/verilator_summary.txt); \
-	done
-	@for run in $(BENCH_DEPTH12_RUNS); do \
-	  $(call bench_run,$(BENCH_DIR)/verilator_depth12/Vbench $(call bench_args,$$run),$(BENCH_DIR)/verilator_depth12_$$run.log,depth12_$$run,$(BENCH_DIR)/verilator_summary.txt); \
-	done
+	@$(foreach run,$(BENCH_RUNS),\
+	  $(call bench_run,$(BENCH_DIR)/verilator/Vbench $(call bench_args,$(run)),$(BENCH_DIR)/verilator_$(run).log,$(run),$(BENCH_DIR)/verilator_summary.txt);)
+	@$(foreach run,$(BENCH_DEPTH12_RUNS),\
+	  $(call bench_run,$(BENCH_DIR)/verilator_depth12/Vbench $(call bench_args,$(run)),$(BENCH_DIR)/verilator_depth12_$(run).log,depth12_$(run),$(BENCH_DIR)/verilator_summary.txt);)
 	@! grep -q '^FAIL' $(BENCH_DIR)/verilator_summary.txt

@@ -1536,9 +1536,18 @@ module operand_buffet_tb;
     if (cycle - start_cycle < 6 * 256) fail($sformatf("March over within %0d cycles, shorter than 1,536", cycle - start_cycle));
     if (data[3:0] !== {failing == 8'h00, 3'b101} || data[26:16] !== '0) fail($sformatf("STATUS %h after the March", data));
     reg_expect(REG_MARCH_FAIL, {24'd0, failing}, "MARCH_FAIL");
+    // One line for each macro, as the control port reads it
     for (int m = 0; m < 8; m++) begin
-      reg_expect(REG_FAIL_ADDR + 6'(m), failing[m] ? {1'b1, 23'd0, fail_words[8 * m +: 8]} : 32'h0,
-                 $sformatf("FAIL_ADDR of macro %0d after the March", m));
+      logic [31:0] expected;
+      expected = failing[m] ? {1'b1, 23'd0, fail_words[8 * m +: 8]} : 32'h0;
+      reg_read(REG_FAIL_ADDR + 6'(m), data);
+      if (data !== expected) begin
+        fail($sformatf("FAIL_ADDR of macro %0d after the March: %h, expected %h", m, data, expected));
+      end else if (failing[m]) begin
+        $display("march: u_sram_%0d marched, reported failing first at word %0d as planted", m, data[7:0]);
+      end else begin
+        $display("march: u_sram_%0d marched and passed", m);
+      end
     end
     expect_fill_closed = 1'b0;
     expect_no_words = 1'b0;
@@ -1679,6 +1688,17 @@ module operand_buffet_tb;
       // The r0 pass up finds a stuck 1 first, the r1 pass up a stuck 0
       if (value != 0 && word < first_one[macro]) first_one[macro] = word;
       if (value == 0 && word < first_zero[macro]) first_zero[macro] = word;
+    end
+    // With +stuck_each=1 the memory model plants a cell of its own in every
+    // macro that no name picks: word 36*M + 3, stuck at M mod 2
+    if ($value$plusargs("stuck_each=%d", value) && value != 0) begin
+      for (int m = 0; m < 8; m++) begin
+        if (first_one[m] == 256 && first_zero[m] == 256) begin
+          word = 36 * m + 3;
+          if (m % 2 != 0) first_one[m] = word;
+          else first_zero[m] = word;
+        end
+      end
     end
     failing = '0;
     fail_words = '0;
