@@ -10,7 +10,7 @@ PYTHON ?= python3
 CHECKS_ROOT := build/checks
 DEMO_ROOT := $(CHECKS_ROOT)/demo
 
-.PHONY: flat-timing check-targets check-demo
+.PHONY: flat-timing check-targets read-views check-demo
 
 # FLAT TIMING
 # The tile's netlist and SPEF sit inside each of the eight instances, with the top's constraints
@@ -32,6 +32,28 @@ flat-timing: $(CHECKS_ROOT)/flat_timing_SS.rpt $(CHECKS_ROOT)/flat_timing_FF.rpt
 # TARGETS
 check-targets:
 	$(PYTHON) scripts/check_targets.py --json $(CHECKS_ROOT)/targets.json
+
+# VIEW READ-BACK
+# Both levels' abstracts and timing views, read as the level above reads them. The views are not
+# prerequisites, so a missing view fails the check instead of starting the flow.
+READ_VIEWS := $(foreach level,buffet_tile operand_buffet,$(FLOW_ROOT)/$(level)/views/$(level).lef \
+	$(foreach tag,$(VIEW_CORNERS),$(FLOW_ROOT)/$(level)/views/$(level)_$(tag).lib))
+
+read-views:
+	$(PYTHON) scripts/read_views.py $(READ_VIEWS) --out build/read_views.txt
+
+# DROP MAPS
+# Both rails of both levels from the last whole sign-off runs
+IR_PICTURES := build/ir
+ir_bin_buffet_tile := 1
+ir_bin_operand_buffet := 2
+
+.PHONY: ir-pictures
+ir-pictures:
+	mkdir -p $(IR_PICTURES)
+	$(foreach level,buffet_tile operand_buffet,$(foreach net,VDD VSS,\
+		$(PYTHON) scripts/ir_picture.py build/signoff/$(level)/ir $(net) $(IR_PICTURES)/$(level)_$(net).png \
+		--bin $(ir_bin_$(level)) --zoom 3 &&)) true
 
 # DEMO
 # Each check runs on one bad input and must fail on it with a FAIL line of its own
@@ -58,6 +80,8 @@ check-demo: $(CHECKS_ROOT)/flat_timing_SS.rpt $(CHECKS_ROOT)/flat_timing_FF.rpt
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FLOW_ROOT)/buffet_tile/final.v > $(DEMO_ROOT)/buffet_tile_slvt.v
 	sed 's/[0-9.]*% utilization/75% utilization/' $(FLOW_ROOT)/buffet_tile/reports/place.rpt > $(DEMO_ROOT)/place_dense.rpt
 	head -n 1500 $(CHECKS_ROOT)/flat_timing_SS.rpt > $(DEMO_ROOT)/flat_timing_SS_cut.rpt
+	awk '/^    pin\("fill_valid"\) \{/ { skip = 1 } skip && /^    \}$$/ { skip = 0; next } !skip' \
+		$(FLOW_ROOT)/buffet_tile/views/buffet_tile_SS.lib > $(DEMO_ROOT)/buffet_tile_SS.lib
 	@status=0; \
 	$(call expect_fail,channels,u_tile_0-u_tile_1: 13.008,$(PYTHON) scripts/check_targets.py --only channels \
 		--top-def $(DEMO_ROOT)/wide_channel.def) \
@@ -69,5 +93,7 @@ check-demo: $(CHECKS_ROOT)/flat_timing_SS.rpt $(CHECKS_ROOT)/flat_timing_FF.rpt
 		--tile-place-report $(DEMO_ROOT)/place_dense.rpt) \
 	$(call expect_fail,flat-timing,cut short,$(PYTHON) scripts/flat_timing.py verdict --slow $(DEMO_ROOT)/flat_timing_SS_cut.rpt \
 		--fast $(CHECKS_ROOT)/flat_timing_FF.rpt --json $(DEMO_ROOT)/flat_timing.json) \
+	$(call expect_fail,read-views,fill_valid,$(PYTHON) scripts/read_views.py \
+		$(FLOW_ROOT)/buffet_tile/views/buffet_tile.lef $(DEMO_ROOT)/buffet_tile_SS.lib) \
 	if [ $$status -eq 0 ]; then echo "check-demo: PASS, every check failed on its bad input"; \
 	else echo "check-demo: FAIL"; fi; exit $$status

@@ -31,9 +31,12 @@ step signoff-top signoff run signoff/operand_buffet.toml -j 8
 step flat-timing make flat-timing
 step check-targets make check-targets
 step ir-sum python3 scripts/ir_sum.py
+step ir-pictures make ir-pictures
+step scan-shift make scan-shift
 step reset-xcheck make reset-xcheck
 step reset-xcheck-gates make reset-xcheck-gates
 step equiv make equiv
+step read-views make read-views
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
