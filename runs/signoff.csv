@@ -14,11 +14,11 @@ buffet_tile,core_area_um2,7350.42
 buffet_tile,die_area_um2,7350.42
 buffet_tile,excepted_endpoints,18508
 buffet_tile,exceptions,3
-buffet_tile,hold_slack_ns,0.002279
+buffet_tile,hold_slack_ns,0.002277
 buffet_tile,max_delays_ns,2
 buffet_tile,period_ns,0.6896
 buffet_tile,power_mw,12.3099
-buffet_tile,setup_slack_ns,0.014224
+buffet_tile,setup_slack_ns,0.013089
 buffet_tile,synth_cells,17664
 buffet_tile,timed_endpoints,46592
-buffet_tile,wire_length_um,145589
+buffet_tile,wire_length_um,145591
