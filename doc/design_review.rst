@@ -116,11 +116,14 @@ First review
        drop along the tile's M6 between the top's M7 crossings was counted by
        neither level.
      - medium
-     - Bumps as several points across each pad, M7 same-rail pitch 20 um, the
-       tile's analysis fed at the M7 crossing points, and a script that adds
-       both levels' drops.
-     - the tile's sign-off IR run (0.301%); the top's IR run and the IR
-       sum script have not run to a result yet
+     - Bumps as several points across each pad, M7 same-rail pitch 20 um in
+       the spine and 10 um over the tiles, the tile's analysis fed at the M7
+       crossing points that every tile has, and a script that adds both
+       levels' drops.
+     - the whole sign-off runs of both levels on the layouts of ``3c58088``
+       (tile 0.267% VDD, 0.262% VSS; top 1.689% VDD, 1.836% VSS) and
+       ``scripts/ir_sum.py`` on those two runs (2.445% and 2.623% at 1.25
+       times peak, against 3%); run record ``runs/top_ir.rst``
    * - R14
      - Cell-area estimates put the tile near 16,000 cells against 32,000
        planned, and stock clock settings give about 690 ps of insertion.

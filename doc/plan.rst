@@ -314,15 +314,19 @@ tile, on a rule of double width and spacing. The register tree of the top's
 own flip-flops is built first and delayed by a short buffer chain, so that its
 mean lands 35 ps ahead of the middle of the tiles' window. Each SRAM has a
 clock buffer of its own beside its pin. Across the block the insertion is at
-most 556 ps and the skew 69 ps in the flow's report (run r13), and 589.5 ps
-and 65.1 ps in flat timing (``make flat-timing``).
+most 556 ps and the skew 69 ps in the flow's report (run r13). In flat
+timing (``make flat-timing`` on the layouts of ``3c58088``, runs t17 and r21)
+the insertion is 567.2 ps at SS and 376.0 ps at FF, the skew across the block
+66.0 ps at SS and 74.2 ps at FF, and at most 51.5 ps inside a tile.
 
 The PE inputs set that balance. They pass the top through port buffers only,
 so their hold at FF depends on how far the tiles' clock pins lag the top's own
 registers, while the tile's offset decode uses nearly all of its 300 ps at SS.
-The tile pads its own short PE paths for 45 ps, and the top's tree is placed
-so that the remaining window fits. Four pins still miss hold at FF by up to
-4.0 ps (run r19).
+The tile pads its own short PE paths for 45 ps (its sign-off bar is 30 ps
+early), and the top's tree is placed so that the remaining window fits. In
+the top's sign-off run on ``3c58088`` 38 PE input pins still miss hold at FF
+by up to 4.7 ps, while the flow's one-corner report gives them +7.1 ps; see
+``runs/pe_window.rst``.
 
 Scan chains
 -----------
@@ -335,17 +339,226 @@ through the tiles, 11 of 1,055 to 1,056 flip-flops on ``clk`` and one of 50 on
 ``ctrl_clk``. The kit's scan flip-flop has only an inverting output, so every
 chain inverts at each stage, which the shift test counts.
 
-Power grid
-----------
+Power grid and bumps
+--------------------
+
+Both levels carry VDD and VSS on followpin rails in M1 and M2 and on strap
+pairs above them. The tile's grid ends in horizontal M6 straps, which are its
+supply pins. The top runs vertical M7 straps over the tiles and the spine,
+then M8 and M9 meshes under a 40 um bump array. The grids are built by the
+layout tool's grid generator in the pdn step of each level
+(``flow/buffet_tile/pdn.tcl`` and ``flow/operand_buffet/pdn.tcl``). Sizes
+below are in um, and positions are strap centre lines.
+
+Tile grid
+~~~~~~~~~
+
+==========  ==========  =====  =======  =====  ============================  =========
+layer       direction   width  spacing  pitch  first straps                  count
+==========  ==========  =====  =======  =====  ============================  =========
+M1, M2      horizontal  0.018  --       0.54   followpin, from y = 0         195 a net
+M5          vertical    0.12   0.072    2.7    VSS x = 1.146, VDD x = 1.338  26 pairs
+M6          horizontal  0.288  0.096    5.4    VSS y = 1.023, VDD y = 1.407  20 pairs
+==========  ==========  =====  =======  =====  ============================  =========
+
+* Pitches are same-rail pitches. VDD follows VSS at the width plus the
+  spacing (0.192 on M5, 0.384 on M6).
+* The M5 and M6 offsets are computed in the pdn step so that the pairs sit
+  centred on the tile. For a side of length L, n = floor((L - (w + s) - w) /
+  p) + 1 pairs fit, and the offset is (L - (n - 1) p - (w + s)) / 2, rounded
+  to 1 nm. The step prints both (``tile straps: M5 from x = 1.146 um at 2.7
+  um, M6 from y = 1.023 um at 5.4 um`` for the 69.984 x 105.03 um tile).
+* M3 and M4 carry no supply and stay free for the read multiplexers and the
+  fill lanes.
+* The grid's pins are on M6. The abstract's VDD and VSS pins hold the M6
+  straps and the M1 and M2 rails.
+* The bottom and top rows are blocked for placement, apart from the tap and
+  end cells already in them, because the M3 pins above those rails leave few
+  via stacks from M2 to M5.
+
+==========  =======================================================
+layers      vias (default rules)
+==========  =======================================================
+M1 to M2    one array along each rail, 18 nm cuts at a 36 nm pitch
+M2 to M5    stacked V2, V3 and V4 vias where M5 crosses a rail
+M5 to M6    1 x 2 cuts of 24 x 288 nm (rule ``M6_M5widePWR1p152``)
+==========  =======================================================
+
+Top grid
+~~~~~~~~
+
+The top has a core grid over the whole die, a second grid on each tile
+(``tiles``) and one on each SRAM macro (``macros``).
+
+==========  ==========  =====  =======  =====  ==========================================
+layer       direction   width  spacing  pitch  first straps and extent
+==========  ==========  =====  =======  =====  ==========================================
+M1, M2      horizontal  0.018  --       0.54   followpin, in the rows of the spine and
+                                               margins (the channel rows are cut)
+M5          vertical    0.12   0.072    5.4    VSS x = 0.3, VDD x = 0.492, cut at the tiles
+M6          horizontal  0.288  0.096    5.4    VSS y = 0.513, VDD y = 0.897, cut at the
+                                               tiles
+M7 core     vertical    0.544  4.456    20     VDD x = 14.504, VSS x = 19.504, cut at the
+                                               tiles
+M7 tiles    vertical    0.544  4.456    10     VDD 2.5 and VSS 7.5 from each tile's west
+                                               edge, over the tile
+M8          horizontal  1.8    3.2      10     VSS y = 2.5, VDD y = 7.5
+M9          vertical    1.8    --       10     VDD x = 2.492, VSS x = 7.492, the top's
+                                               supply pins
+==========  ==========  =====  =======  =====  ==========================================
+
+* The M7 spacing of 4.456 puts VDD and VSS 5 um apart. The core grid's M7
+  offset is computed in the pdn step from the placed ``u_tile_0``, as its x
+  modulo 20 plus 2.5, so that VDD stands 2.5 um east of the tile's west edge
+  (32.004 modulo 20 + 2.5 = 14.504).
+* M8 and M9 are 1.8 um wide, just under the 2 um width limit, with VDD and VSS
+  alternating every 5 um. No signal is routed above M7.
+* The M9 pitch and offsets come from the bump list in the pdn step. The pitch
+  is the bump column pitch over four (10 um), and each net's offset is the
+  least x of its source points modulo that pitch. Every source point therefore
+  lies on an M9 strap of its net.
+* The ``macros`` grid has a 2 um halo and joins the core grid's M5 straps to
+  the M4 supply stripes of each ``fakeram_256x128``.
+
+==========  ==========  =============================================
+layers      cut pitch   vias in the layout
+==========  ==========  =============================================
+M1 to M5    default     as in the tile
+M4 to M5    default     at the macros' M4 stripes
+M6 to M7    0.078       4 x 7 cuts of 32 nm, in both M7 grids
+M7 to M8    default     up to 23 x 7 cuts of 32 nm at a 78 nm pitch
+M8 to M9    0.114       16 x 16 cuts of 40 nm
+==========  ==========  =============================================
+
+The two cut pitches are set because the default vias broke a rule. Between M6
+and M7 they stood too close for the V6 spacing rule, and between M8 and M9
+they broke the stream-out of the wide straps.
+
+Tile supply
+~~~~~~~~~~~
+
+The tile's M6 straps are fed by vias from the top's M7 straps that cross them.
+Only the straps of the ``tiles`` grid cross a tile: the grid generator cuts
+the core grid's M7 at every tile, because the tile has an instance grid of
+its own, so the core straps run only in the spine, the channels and the
+margins. The ``tiles`` grid has a same-rail pitch of 10 um, half the core's,
+so every M6 strap of the tile is fed every 10 um on each rail.
+
+=====  ============================  ===============  ======================
+net    M7 over the tile (x from its  vias on each M7  M6 straps (y from the
+       west edge)                                     tile's origin)
+=====  ============================  ===============  ======================
+VDD    2.5 + 10 k, k = 0 to 6        20               1.407 + 5.4 j
+VSS    7.5 + 10 k, k = 0 to 6        20               1.023 + 5.4 j
+=====  ============================  ===============  ======================
+
+* j runs from 0 to 19. In the south row (MX) the straps stand at 105.03 - y
+  above the tile's placed origin.
+* The last VSS strap over a tile, at 67.5 um, stands 2.5 um inside its east
+  edge. The ``tiles`` grid also leaves one M7 pair in the channel east of each
+  tile column, which spans the tile rows but crosses no tile.
+* The M6 to M7 vias of the ``tiles`` grid use the 0.078 um cut pitch, like
+  those of the core grid.
+
+The tile's own IR analysis is fed at these crossings (see Generated files
+below). ``flow/tile_sources.py`` keeps only the crossings that every one of
+the eight tiles has, so the tile's source file lists seven points a rail on
+each M6 strap, 140 a rail, all of them connected in the layout.
+
+Strap pitch and tile step
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same-rail M7 pitch of 20 um is a setting of both levels
+(``settings(strap_pitch)``), and the tile step is derived from it.
+
+* The tile's floorplan takes as its step the least multiple of 20 um for which
+  the cells fit at 62% utilization in a tile of width step - 10 um and height
+  1.5 times the width. With the 4,363 um2 of cells counted in the floorplan
+  step that is 80 um, since at 60 um the tile would hold only 2,325 um2. The
+  width is then 1,296 sites (69.984 um) and the height 389 rows (105.03 um).
+* The top rounds the tile width plus the 10 um channel up to a multiple of
+  20 um, which again gives 80 um, and takes the channel as 80 - 69.984 =
+  10.016 um.
+* Each tile's x is snapped to the 0.036 um M3 pitch, which puts the tile
+  columns at 32.004, 111.996, 191.988 and 272.016 um with steps of 79.992,
+  79.992 and 80.028 um.
+* A step of 80 um is four core M7 pitches, so the core straps stand at the
+  same place against every tile column, 2.488 to 2.516 um from its west edge.
+  The ``tiles`` grid is placed from each tile's own origin and stands at
+  exactly 2.5 + 10 k and 7.5 + 10 k um in every tile.
+
+Bumps
+~~~~~
+
+The bump array is written by ``flow/bumps.py`` from its defaults. The die size
+is one of them and is not read from the layout. The top's pdn step stops with
+an error if a pad falls outside the die.
+
+=========================  =========================================================
+figure                     value
+=========================  =========================================================
+die                        349.984 x 349.984 um (``--width``, ``--height``)
+pitch                      40 um in both directions (``--pitch``)
+pad                        16 um square (``--pad``)
+array                      9 x 9 = 81 bumps, int((349.984 - 16) / 40) + 1 a side
+first centre               (14.992, 14.992), with the array centred on the die
+nets                       VDD where column + row is even (41 bumps), VSS where it
+                           is odd (40 bumps)
+M9 strap of a bump         x - 2.5 for VDD, x + 2.5 for VSS (``--strap_shift``)
+source points              4 a bump (``--points``), 164 on VDD and 160 on VSS
+=========================  =========================================================
+
+A bump's current enters its own net's M9 strap at four points spread over the
+pad, from 2 um inside its lower edge at a step of (16 - 4) / 3 = 4 um. For a
+bump centred at (x, y):
+
+=========  ===========  ==================================
+bump net   source x     source y
+=========  ===========  ==================================
+VDD        x - 2.5      y - 6, y - 2, y + 2 and y + 6
+VSS        x + 2.5      y - 6, y - 2, y + 2 and y + 6
+=========  ===========  ==================================
+
+The first bump (VDD at 14.992, 14.992) thus has its points at x = 12.492 and
+y = 8.992, 12.992, 16.992 and 20.992.
+
+Generated files
+~~~~~~~~~~~~~~~
+
+The bump list and both levels' power source files are generated and are not
+edited by hand. ``make signoff-sources`` writes all three. It depends on both
+levels' ``final.def``, which only the tile's sources are read from. Each file
+begins with a ``# Generated by`` line that names the command.
+
+=======================================  ======================================  ===========================
+file                                     contents                                written by
+=======================================  ======================================  ===========================
+``flow/operand_buffet/bumps.csv``        bump centres and source points (net,    ``flow/bumps.py``
+                                         kind, x_um, y_um), read by the top's
+                                         pdn step
+``signoff/operand_buffet_power.toml``    the top's sources, ``["M9", x, y]``     ``flow/bumps.py --toml``
+``signoff/buffet_tile_power.toml``       the tile's sources, ``["M6", x, y]``    ``flow/tile_sources.py``
+=======================================  ======================================  ===========================
+
+``flow/tile_sources.py`` reads the tile's and the top's ``final.def``. For each
+net it takes the x of the top's M7 straps inside each of the eight tiles,
+against the tile's west edge, and stops with an error if the tiles see
+different counts or a crossing spreads more than 0.1 um over the tiles
+(``--tolerance``). It writes the mean x of each crossing against every M6
+strap of that net in the tile, which makes 140 points a net in the current
+file.
+
+Shares of the drop
+~~~~~~~~~~~~~~~~~~
 
 * Tile: M1 and M2 followpin rails, M5 vertical straps at a 2.7 um pitch and M6
   horizontal straps at 5.4 um, block pins on M6. M3 and M4 stay free for the
   read multiplexers and fill lanes. The two edge rows hold no cells, because
   the M3 pins above the edge rails leave them almost no via stacks to M5.
 * Top: rails in the spine, M5 straps over each macro to reach its M4 supply
-  stripes, M7 vertical straps at a same-rail pitch of 20 um joining the tiles'
-  M6 and the spine, with a second set over the tiles so that each tile's M6
-  strap is fed every 10 um on each rail. M8 and M9 carry 1.8 um straps with VDD
+  stripes, M7 vertical straps at a same-rail pitch of 20 um over the spine, the
+  channels and the margins, and a second set at 10 um over each tile, so that
+  each tile's M6 strap is fed every 10 um on each rail. M8 and M9 carry 1.8 um straps with VDD
   and VSS alternating every 5 um, fed from a 40 um bump array of 16 um pads
   with VDD and VSS alternating. The M9 straps run 2.5 um either side of each
   bump centre, and each bump is described as four source points on them.
@@ -365,6 +578,13 @@ Timing budgets
   ``pe_*`` ports, which pass through a top-level buffer to the tile's
   registers. The tile's ``pe_*`` pins therefore get the top's 245 ps plus the
   buffer and the wire from the top's pin to the tile's pin.
+* Every port of the top has a buffer of its own, 4 um inside the die edge
+  level with its pin. On the layouts of ``3c58088`` (flow PE report, run
+  r21), a PE input's buffer and wire take 19.1 to 27.9 ps at SS (10.6 to
+  14.4 ps at FF) of the 245 ps, which the tile's 300 ps covers with 27 ps to
+  spare; a PE output's take 36.4 to 83.5 ps at SS (mean 54.2 ps) from the
+  tile's pin to the port, which the top's sign-off judges together with the
+  tile's output path against the 245 ps (``runs/top_port_buffers.rst``).
 * Spine to tile paths are register to register, split 40% on each side of the
   tile boundary with 20% for the wire between.
 

@@ -8,46 +8,48 @@ of eight tiles. Each hardened tile (`buffet_tile`, eight copies) holds four
 child buffets of 30 x 64-bit entries in flip-flops, one for each PE row. The
 specification is in `doc/`: `plan.rst` (structure, budgets, sizes, floorplan,
 clocking, power), `interface.rst` (ports, registers, concurrent requests,
-resets) and `design_review.rst` (review findings and the test of each).
+resets), `design_review.rst` (review findings and the test of each) and
+`integration.rst` (the block as chip integration sees it).
 
 ![Routed top level](runs/operand_buffet_final.png)
 
-**The tile (`buffet_tile`) is signed off; the top is not.** The tile's
-whole run on the layouts of commit `ae577de` gave SIGNOFF PASS
-(`runs/signoff_tile_pass.rst`). The top's only whole run, on the layouts of
-commit `318ec9b`, fails port buffers, FF hold on PE offset pins, its IR
-share, levels and record, each listed in `signoff/pending`. The RTL is frozen
-at commit `0b0254f`.
+**The tile (`buffet_tile`) is signed off; the top (`operand_buffet`) is
+not.** On the layouts that `make flow` builds at commit `3c58088` (tile run
+t17, top run r21), the tile's whole run gives SIGNOFF PASS and wrote its rows
+of `runs/signoff.csv`. The top's whole run on that tile gives SIGNOFF FAIL on
+one check, `slack`: hold at FF misses by 4.7 ps on 38 PE input pins
+(`pe_rd_offset[9]` into `u_tile_0`, in `func` and `shift`). Its other 29
+checks pass, port buffers, IR share and levels among them
+(`runs/signoff_closure.rst`). The RTL is frozen at commit `0b0254f`.
 
 ## Targets and results
 
-The flow's and the project's own figures come from the layouts of commit
-`ae577de` (what `make flow` builds now; `runs/runs.rst`). The tile's
-sign-off figures come from its passing run on those layouts
-(`runs/signoff_tile_pass.rst`), the top's from its whole run on the layouts
-of commit `318ec9b` (`runs/signoff_top_first.rst`). The IR sum adds the
-tile's earlier run (0.301%) to the top's. Bench figures come from the workload run of the
-sign-off bench check. Figures that rest on the macro's typical-only timing
-view or its 3 mW power are estimates.
+Every figure below comes from the layouts of commit `3c58088` and from the
+runs made on them with the tree of commit `e94cb82`: the flow's reports,
+the whole sign-off runs of both levels (`runs/signoff_closure.rst`, reports
+in `runs/reports/`), `make flat-timing`, `make check-targets` and
+`scripts/ir_sum.py` on the two sign-off runs. Bench figures come from the
+workload run of the sign-off bench check. Figures that rest on the macro's
+typical-only timing view or its 3 mW power are estimates.
 
 | target | limit | tile | top or block | source |
 |---|---|---|---|---|
-| setup at SS, 689.6 ps, 5% OCV | slack >= 0 | +0.4 ps flow; +14.2 ps sign-off | +2.0 ps flat; +7.3 ps sign-off | flow, `make flat-timing`, sign-off |
-| hold at SS and FF | slack >= 0 | +27.3 / +4.1 ps flow; +2.3 ps sign-off | +26.6 / +2.5 ps flat; -14.0 ps sign-off at FF (open) | flow, `make flat-timing`, sign-off |
-| clock insertion | <= 650 ps | 232 ps sign-off | 570.8 ps flat | sign-off, `make flat-timing` |
-| clock skew | 60 ps tile, 120 ps block | 51.5 ps flat | 63.1 ps flat | `make flat-timing` |
+| setup at SS, 689.6 ps, 5% OCV | slack >= 0 | +0.2 ps flow; +13.1 ps sign-off | +2.9 ps flow; +12.5 ps sign-off; -4.97 ps flat on one port path (open) | flow, sign-off, `make flat-timing` |
+| hold at SS and FF | slack >= 0 | +27.3 / +4.1 ps flow; +2.3 ps sign-off | +7.1 ps flow at FF; -4.7 ps sign-off at FF (open); +26.6 / +2.5 ps flat | flow, sign-off, `make flat-timing` |
+| clock insertion | <= 650 ps | | 567.2 ps SS, 376.0 ps FF flat | `make flat-timing` |
+| clock skew | 60 ps tile, 120 ps block | 51.5 ps flat | 66.0 ps SS, 74.2 ps FF flat | `make flat-timing` |
 | SLVT share of cells | <= 35% | 0% | 0% | `make check-targets` |
 | tile utilization | 62% | 62% placed | | `make check-targets` |
-| channels between tiles | <= 12 um | | 10.008 to 10.044 um | `make check-targets` |
-| static IR drop at peak (share of 2.4%) | tile 0.5%, top 1.9% | 0.267% (tile signed off) | 2.006% VDD (open), 1.667% VSS | sign-off ir |
-| IR drop of both levels at 1.25 x peak | <= 3% a rail | | 2.884% VDD, 2.379% VSS | `scripts/ir_sum.py` |
-| power at the workload | | 12.31 mW | 187.9 mW, SRAMs at 3 mW each | sign-off power |
-| fills, drains, child reads a cycle | 1, 1, 32 | | 1.000, 1.000, 32.000 | bench workload |
+| channels between tiles | <= 12 um | | 10.008 um | `make check-targets` |
+| static IR drop at peak (share of 2.4%) | tile 0.5%, top 1.9% | 0.267% VDD, 0.262% VSS | 1.689% VDD, 1.836% VSS | sign-off ir |
+| IR drop of both levels at 1.25 x peak | <= 3% a rail | | 2.445% VDD, 2.623% VSS | `scripts/ir_sum.py` |
+| power at the workload | | 12.31 mW | 191.88 mW, of it 156.17 mW counted for the macros (estimate) | sign-off power |
+| fills, drains, child reads a cycle | 1, 1, 32 | | 1, 1, 32 | bench workload |
 | child read latency | <= 2 cycles | 2 | | bench workload |
 | parent read to readable child entry | <= 8 cycles | 4 | | bench workload |
 | shrink to freed parent line | <= 8 cycles | 8 | | bench workload |
 | synthesized cells (locked ceiling) | 64,000 tile, 56,000 top | 17,664 | 30,798 own | sign-off size |
-| die area at 62% tile utilization | goal at RTL freeze | 7,350 um2 | 122,489 um2 (349.984 um square) | sign-off placement |
+| die area (outline goal) | 7,352 um2 tile, 122,500 um2 top | 7,350.4 um2 | 122,488.8 um2 (349.984 um square) | sign-off goals |
 
 ## Closed and open
 
@@ -57,22 +59,26 @@ Closed:
   bench passes in Verilator and the four-state simulator; mutants and
   coverage pass in sign-off at both levels.
 - Both levels synthesized, placed, scan-stitched (9 and 84 chains), clock
-  trees built, routed with no DRC or antenna violation, GDS written; tile
-  views at SS, TT and FF; both final netlists proved equal to the RTL.
-- The tile signs off (SIGNOFF PASS). The top's whole run passes gatesim,
-  equiv, rtl, clocks, sdc, constrained, exceptions, routing, DRC, LVS, grid,
-  power, goals and faults.
+  trees built, routed, repaired by a post-route ECO stage, GDS written; views
+  at SS, TT and FF; both final netlists proved equal to the RTL
+  (`make equiv`).
+- The tile signs off (SIGNOFF PASS, recorded). The top passes 29 checks,
+  among them electrical (a buffer beside every port), ir, levels, gatesim
+  (the March runs on the final netlist), drc, lvs, equiv, goals and faults.
 - Own checks pass: scan shift through every chain, the four-state reset
-  check, floorplan and scan targets, flat timing, SLVT, utilization,
-  channels, latencies and the IR sum.
+  check, SLVT, utilization, channels, latencies, the IR sum, and the
+  read-back of both levels' views.
 
-Open (each with its figure in `signoff/pending`):
-- Port buffers at the top (1,866 ports).
-- FF hold on the PE offset pins in the top's sign-off (-14.0 ps). With the
-  tile's port buffers, the flow reads setup at SS -7.4 ps on those pins in
-  one-corner sessions.
-- The top's IR share (2.006% against 1.9%; the sum of both levels passes).
-- A whole run of the top on the signed-off tile, and its record.
+Open (the sign-off items with their figures in `signoff/pending`):
+- Hold at FF on 38 PE input pins of the top, -4.7 ps in sign-off where the
+  flow's one-corner report reads +7.1 ps (`runs/pe_window.rst`).
+- The top's record in `runs/signoff.csv`, which waits for a passing run.
+- Flat timing (`make flat-timing`) misses setup by 4.97 ps on one port path,
+  `gbuf_mask[6]` to `u_fill_port.gbuf_ready`: its port budgets count from the
+  mean arrival over every flop of the flat design, where the specification
+  counts them from the top's own registers.
+- Release 1.0: the DRC runs with further seeds, the BIST record on the final
+  netlist and the release runs.
 
 ## Building and testing
 
