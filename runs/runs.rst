@@ -63,12 +63,17 @@ t15       buffet_tile     final          +0.1    0         +3.7    0         0  
 r19       operand_buffet  final          +1.2    0         -4.0    0         0          78,429 um2
 t16       buffet_tile     final          +0.4    0         +4.1    0         0          5,133 um2
 r20       operand_buffet  final          +0.9    0         +9.4    0         0          78,709 um2
+t17       buffet_tile     final          +0.2    0         +4.1    0         0          5,133 um2
+r21       operand_buffet  final          +2.9    0         +7.1    0         0          78,677 um2
 ========  ==============  =============  ======  ========  ======  ========  =========  ===========
 
 The top's area includes the eight macros and the eight tiles. Records of the
 runs that decided something: ``placement.rst``, ``clock_and_route.rst``,
 ``signoff_tile_first.rst``, ``signoff_tile_second.rst``,
 ``signoff_top_first.rst`` and ``signoff_tile_pass.rst``. The later layout runs
-t13 to t16 and r15 to r20 (scan stitching, PE input window, grids, port
-buffers) are described in the commit messages and the sign-off records; t16
-and r20 are what ``make flow`` builds now.
+t13 to t17 and r15 to r21 (scan stitching, PE input window, grids, port
+buffers, the post-route ECO stage) are described in the commit messages and
+the sign-off records (``pe_window.rst``, ``top_port_buffers.rst``,
+``top_ir.rst``, ``eco.rst``, ``signoff_closure.rst``); t17 and r21 are what
+``make flow`` builds at ``3c58088`` and later. Rebuilt from an empty build
+folder at ``b59a678``, both gave the same final figures as in the table.
