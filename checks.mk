@@ -16,7 +16,7 @@ DEMO_ROOT := $(CHECKS_ROOT)/demo
 # The tile's netlist and SPEF sit inside each of the eight instances, with the top's constraints
 FLAT_TOP_SPEF := $(CHECKS_ROOT)/operand_buffet_flat.spef
 FLAT_INPUTS := $(foreach level,buffet_tile operand_buffet,$(FLOW_ROOT)/$(level)/final.v $(FLOW_ROOT)/$(level)/final.spef) \
-	$(FLAT_TOP_SPEF) flow/flat_timing.tcl constraints/operand_buffet_func.sdc
+	$(FLAT_TOP_SPEF) flow/flat_timing.tcl flow/flat_reference.tcl constraints/operand_buffet_func.sdc
 
 $(FLAT_TOP_SPEF): $(FLOW_ROOT)/operand_buffet/final.v $(FLOW_ROOT)/operand_buffet/final.spef scripts/flat_timing.py
 	@mkdir -p $(CHECKS_ROOT)
@@ -80,6 +80,8 @@ check-demo: $(CHECKS_ROOT)/flat_timing_SS.rpt $(CHECKS_ROOT)/flat_timing_FF.rpt
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FLOW_ROOT)/buffet_tile/final.v > $(DEMO_ROOT)/buffet_tile_slvt.v
 	sed 's/[0-9.]*% utilization/75% utilization/' $(FLOW_ROOT)/buffet_tile/reports/place.rpt > $(DEMO_ROOT)/place_dense.rpt
 	head -n 1500 $(CHECKS_ROOT)/flat_timing_SS.rpt > $(DEMO_ROOT)/flat_timing_SS_cut.rpt
+	awk '/^== reference/ { skip = 1; next } skip && /^== / { skip = 0 } !skip' \
+		$(CHECKS_ROOT)/flat_timing_FF.rpt > $(DEMO_ROOT)/flat_timing_FF_noref.rpt
 	awk '/^    pin\("fill_valid"\) \{/ { skip = 1 } skip && /^    \}$$/ { skip = 0; next } !skip' \
 		$(FLOW_ROOT)/buffet_tile/views/buffet_tile_SS.lib > $(DEMO_ROOT)/buffet_tile_SS.lib
 	@status=0; \
@@ -93,6 +95,9 @@ check-demo: $(CHECKS_ROOT)/flat_timing_SS.rpt $(CHECKS_ROOT)/flat_timing_FF.rpt
 		--tile-place-report $(DEMO_ROOT)/place_dense.rpt) \
 	$(call expect_fail,flat-timing,cut short,$(PYTHON) scripts/flat_timing.py verdict --slow $(DEMO_ROOT)/flat_timing_SS_cut.rpt \
 		--fast $(CHECKS_ROOT)/flat_timing_FF.rpt --json $(DEMO_ROOT)/flat_timing.json) \
+	$(call expect_fail,flat-reference,port reference,$(PYTHON) scripts/flat_timing.py verdict \
+		--slow $(CHECKS_ROOT)/flat_timing_SS.rpt --fast $(DEMO_ROOT)/flat_timing_FF_noref.rpt \
+		--json $(DEMO_ROOT)/flat_timing_noref.json) \
 	$(call expect_fail,read-views,fill_valid,$(PYTHON) scripts/read_views.py \
 		$(FLOW_ROOT)/buffet_tile/views/buffet_tile.lef $(DEMO_ROOT)/buffet_tile_SS.lib) \
 	if [ $$status -eq 0 ]; then echo "check-demo: PASS, every check failed on its bad input"; \

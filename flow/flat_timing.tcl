@@ -42,9 +42,22 @@ set tiles [lsort [lmap tile [get_cells -filter "ref_name == buffet_tile" u_tile_
 foreach tile $tiles { read_spef -path $tile $flow_root/buffet_tile/final.spef }
 
 # CONSTRAINTS
-# The port budgets count from the mean arrival of the clock tree
+# The port budgets count from the mean arrival of the clock tree at the top's own registers,
+# as in the top's own session: a copy of the constraints narrows the helper's registers right
+# after it is sourced (flat_reference.tcl).
 set ::clock_tree_built 1
-read_sdc constraints/operand_buffet_func.sdc
+set sdc_in [open constraints/operand_buffet_func.sdc]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set helper "source /opt/signoff/sdc.tcl\n"
+set at [string first $helper $sdc_text]
+if {$at < 0} { error "flat timing: the constraints do not source the SDC helper" }
+set at [expr {$at + [string length $helper]}]
+set sdc_copy $out/operand_buffet_func_flat_$tag.sdc
+set sdc_out [open $sdc_copy w]
+puts -nonewline $sdc_out "[string range $sdc_text 0 $at-1]source [file normalize flow/flat_reference.tcl]\n[string range $sdc_text $at end]"
+close $sdc_out
+read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 
 # REPORT
@@ -52,6 +65,12 @@ set report [open $out/flat_timing_$tag.rpt w]
 puts $report "corner $tag"
 puts $report "thresholds [dict values $vts]"
 puts $report "tiles [join $tiles { }]"
+
+# The reference of the port budgets: the mean arrival at the top's own registers
+puts $report "== reference"
+foreach clock {clk ctrl_clk} {
+    puts $report "$clock [format %.2f [mean_clock_arrival $clock]]"
+}
 
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 puts $report "== parasitics"
@@ -68,8 +87,7 @@ foreach {side name} {max setup min hold} {
     puts $report [string trim $text]
 }
 
-# Register to register alone as well. Here the port budgets count from the mean arrival over
-# every flop of the flat design, tile flops included, where the top's own session takes its own.
+# Register to register alone as well, which no port reference moves.
 with_output_to_variable text {
     report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
         -group_path_count 10 -format end -digits 2

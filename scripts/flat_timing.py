@@ -84,6 +84,21 @@ def worst_paths(sections, name):
     return sorted(paths, key=lambda path: path["slack"])[:10]
 
 
+def reference(sections):
+    """The port reference that the report names: the mean arrival at the top's own registers."""
+    found = {}
+    for line in sections.get("reference", []):
+        if not line.strip():
+            continue
+        parts = line.split()
+        if len(parts) != 2:
+            raise ValueError(f"unparsed reference line '{line.strip()}'")
+        found[parts[0]] = float(parts[1])
+    if set(found) != {"clk", "ctrl_clk"}:
+        raise ValueError("section 'reference' missing or without both clocks")
+    return found
+
+
 def arrivals(sections, clock):
     found = {}
     for line in sections.get(f"arrivals {clock}", []):
@@ -125,6 +140,13 @@ def evaluate(reports):
             verdict(f"{corner} report", False, f"{report} is cut short (no end marker)")
         if sections.get("corner") != [corner]:
             verdict(f"{corner} report", False, f"{report} names corner {sections.get('corner')}, expected {corner}")
+
+        try:
+            entry["reference_ps"] = reference(sections)
+            print(f"flat-timing: {corner} port reference, mean arrival at the top's own registers: "
+                  + ", ".join(f"{clock} {time:.1f} ps" for clock, time in entry["reference_ps"].items()))
+        except ValueError as error:
+            verdict(f"{corner} port reference", False, str(error))
 
         checks = [("hold", "hold")] if corner == "FF" else [("setup", "setup"), ("hold", "hold")]
         for name, key in checks:
