@@ -36,6 +36,19 @@ early: flow
 signoff: handoff
 	scripts/signoff_all.sh
 
+# DRC SAMPLES
+# The sign-off DRC checks a sample of windows. Further draws of the sample, one run and folder
+# each, widen what has been checked: make drc-seeds after make signoff.
+DRC_SEEDS := 1 2 3
+.PHONY: drc-seeds
+drc-seeds: handoff
+	@mkdir -p build/signoff
+	$(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS),\
+		signoff run signoff/$(level).toml --only drc --seed $(seed) -j 2 --out build/signoff/drc_$(level)_s$(seed) \
+		> build/signoff/drc_$(level)_s$(seed).log 2>&1 &) wait;)
+	$(PYTHON) scripts/drc_seeds.py --json build/signoff/drc_seeds.json \
+		$(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS),build/signoff/drc_$(level)_s$(seed)))
+
 # SUPPLY SOURCES
 # The top's bumps and the tile's feed points where the top's M7 crosses its M6
 signoff-sources: build/flow/buffet_tile/final.def build/flow/operand_buffet/final.def

@@ -84,6 +84,8 @@ check-demo: $(CHECKS_ROOT)/flat_timing_SS.rpt $(CHECKS_ROOT)/flat_timing_FF.rpt
 		$(CHECKS_ROOT)/flat_timing_FF.rpt > $(DEMO_ROOT)/flat_timing_FF_noref.rpt
 	awk '/^    pin\("fill_valid"\) \{/ { skip = 1 } skip && /^    \}$$/ { skip = 0; next } !skip' \
 		$(FLOW_ROOT)/buffet_tile/views/buffet_tile_SS.lib > $(DEMO_ROOT)/buffet_tile_SS.lib
+	printf '%s\n' "signoff demo: demo_level (block, asap7)" "FAIL  drc          2 of 3 items passed, 1 s" \
+		"        note: the deck ran on 36 of the die's 77 windows; --seed draws others" > $(DEMO_ROOT)/drc_demo_s1.log
 	@status=0; \
 	$(call expect_fail,channels,u_tile_0-u_tile_1: 13.008,$(PYTHON) scripts/check_targets.py --only channels \
 		--top-def $(DEMO_ROOT)/wide_channel.def) \
@@ -98,6 +100,7 @@ check-demo: $(CHECKS_ROOT)/flat_timing_SS.rpt $(CHECKS_ROOT)/flat_timing_FF.rpt
 	$(call expect_fail,flat-reference,port reference,$(PYTHON) scripts/flat_timing.py verdict \
 		--slow $(CHECKS_ROOT)/flat_timing_SS.rpt --fast $(DEMO_ROOT)/flat_timing_FF_noref.rpt \
 		--json $(DEMO_ROOT)/flat_timing_noref.json) \
+	$(call expect_fail,drc-seeds,demo_level seed 1: drc FAIL,$(PYTHON) scripts/drc_seeds.py $(DEMO_ROOT)/drc_demo_s1) \
 	$(call expect_fail,read-views,fill_valid,$(PYTHON) scripts/read_views.py \
 		$(FLOW_ROOT)/buffet_tile/views/buffet_tile.lef $(DEMO_ROOT)/buffet_tile_SS.lib) \
 	if [ $$status -eq 0 ]; then echo "check-demo: PASS, every check failed on its bad input"; \
