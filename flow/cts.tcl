@@ -12,6 +12,10 @@ if {[file exists flow/$level/clock_tree.tcl]} {
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again once it stands
 set clock_tree_built 1
+if {$wires_first} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 repair_clock_nets

@@ -1,6 +1,7 @@
+# The routed wires
+set spef_file $env(FLOW_BUILD)/route.spef
 source flow/setup.tcl
 source flow/report.tcl
-read_spef $build/route.spef
 
 # Violations of the routed database, counted on the extracted wires
 proc count_violations {} {
@@ -15,6 +16,30 @@ proc hold_short {} {
     expr {[sta::worst_slack -min] < $settings(hold_margin)}
 }
 
+# Setup below the level's margin, where it has one: sign-off reads some of the top's register paths
+# a few ps worse than this flow does. Ports named in settings(setup_margin_skip) keep a margin of 0.
+proc setup_short {} {
+    global settings
+    expr {[info exists settings(setup_margin)] && [sta::worst_slack -max] < $settings(setup_margin)}
+}
+proc repair_setup {} {
+    global settings
+    if {![info exists settings(setup_margin)]} {
+        repair_timing -setup
+        return
+    }
+    set skipped {}
+    if {[info exists settings(setup_margin_skip)]} {
+        set skipped [get_ports $settings(setup_margin_skip)]
+        set_false_path -setup -from $skipped
+    }
+    repair_timing -setup -setup_margin $settings(setup_margin)
+    if {[llength $skipped]} {
+        unset_path_exceptions -setup -from $skipped
+        repair_timing -setup
+    }
+}
+
 set before [count_violations]
 puts "ECO before: $before, worst hold [format %.1f [sta::worst_slack -min]] ps"
 
@@ -23,7 +48,7 @@ puts "ECO before: $before, worst hold [format %.1f [sta::worst_slack -min]] ps"
 # were are locked while the new and resized ones are legalized, and only the nets whose pins
 # changed are routed again.
 set repaired 0
-if {[tcl::mathop::+ {*}[dict values $before]] > 0 || [hold_short]} {
+if {[tcl::mathop::+ {*}[dict values $before]] > 0 || [hold_short] || [setup_short]} {
     set repaired 1
     set masters {}
     foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
@@ -32,7 +57,7 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0 || [hold_short]} {
     # buffers every wire it deems long, and in the top that cost 15 ps of setup on the macro reads.
     global_route -start_incremental
     if {[dict get $before slew] + [dict get $before cap] + [dict get $before fanout] > 0} { repair_design }
-    if {[dict get $before setup] > 0} { repair_timing -setup }
+    if {[dict get $before setup] > 0 || [setup_short]} { repair_setup }
     if {[hold_short]} { repair_hold }
 
     set locked {}

@@ -1,3 +1,6 @@
+# The wires after the ECO stage, read ahead of the constraints; the same layout is extracted
+# again below
+set spef_file $env(FLOW_BUILD)/eco.spef
 source flow/setup.tcl
 source flow/report.tcl
 

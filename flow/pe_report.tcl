@@ -1,8 +1,8 @@
 # The mode's constraints come from make, func by default
 set mode [expr {[info exists env(FLOW_MODE)] ? $env(FLOW_MODE) : "func"}]
 set sdc_file constraints/$env(FLOW_LEVEL)_$mode.sdc
+set spef_file $env(FLOW_BUILD)/final.spef
 source flow/setup.tcl
-read_spef $build/final.spef
 
 # One corner a session, as sign-off times it, so that the port budgets count from that corner's
 # own reference pin. A session of two corners picks another pin, 10 ps earlier at SS at r15, and

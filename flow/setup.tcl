@@ -42,21 +42,43 @@ if {[file extension $start] eq ".odb"} {
     read_verilog $start
     link_design $level
 }
+proc set_wire_values {} {
+    global platform settings
+    source $platform/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which stops a drop analysis of the top's straps.
+    # These are the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    # Clock wires are estimated on the layer that carries most of them, in place of the platform's
+    # 51 ohm/um, which stands for no real layer
+    set_wire_rc -clock -layer $settings(clock_wire_layer)
+}
+
 # Behind the clock tree the port budgets count from its mean arrival, so the constraints are
-# read with the tree marked as built and the clocks propagated
+# read with the tree marked as built and the clocks propagated. The constraints pick their
+# reference register as they are read, from the wires known then. A level with
+# settings(wires_before_constraints) reads a stage's extracted wires (spef_file), or the
+# placement's estimate, ahead of them: picked before any wire was known, the top's reference
+# stood 5.6 ps off sign-off's at FF. A level without it reads them after, as its signed-off
+# layout was built.
 set clock_tree_built [expr {[file rootname [file tail $start]] in {cts route eco final}}]
+set wires_first [expr {[info exists settings(wires_before_constraints)] && $settings(wires_before_constraints)}]
 # A stage may name other constraints before it sources this file
 if {![info exists sdc_file]} { set sdc_file $settings(sdc) }
+if {$wires_first} {
+    set_wire_values
+    if {[info exists spef_file]} {
+        read_spef $spef_file
+    } elseif {$clock_tree_built} {
+        estimate_parasitics -placement
+    }
+}
 read_sdc $sdc_file
 if {$clock_tree_built} { set_propagated_clock [all_clocks] }
-source $platform/setRC.tcl
-# The platform gives M8 and M9 no resistance, which stops a drop analysis of the top's straps.
-# These are the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-# Clock wires are estimated on the layer that carries most of them, in place of the platform's
-# 51 ohm/um, which stands for no real layer
-set_wire_rc -clock -layer $settings(clock_wire_layer)
+if {!$wires_first} {
+    set_wire_values
+    if {[info exists spef_file]} { read_spef $spef_file }
+}
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*x4_ASAP7* ICG*}
 

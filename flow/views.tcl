@@ -16,8 +16,8 @@ set sdc_file $view_sdc
 
 # This session holds one corner alone, as a view written with several loaded takes the slow
 # clock-to-output at every corner
+set spef_file $env(FLOW_BUILD)/final.spef
 source flow/setup.tcl
-read_spef $build/final.spef
 
 # ABSTRACT
 # Written once, beside the slow view. The obstructions come out 23 nm past the outline, which

@@ -24,8 +24,11 @@ step() {
 }
 
 # SIGN-OFF COMMAND
-step signoff-tile signoff run signoff/buffet_tile.toml -j 8
-step signoff-top signoff run signoff/operand_buffet.toml -j 8
+# SIGNOFF_RECORD=1 writes both levels' figures to runs/signoff.csv
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then record=(--record); fi
+step signoff-tile signoff run signoff/buffet_tile.toml -j 8 "${record[@]}"
+step signoff-top signoff run signoff/operand_buffet.toml -j 8 "${record[@]}"
 
 # OWN CHECKS
 step flat-timing make flat-timing

@@ -40,6 +40,16 @@ set settings(delay_buffer) BUFx4_ASAP7_75t_L      ;# chain that sets the registe
 set settings(latency_target) -35.0                ;# top's flops against the middle of the tiles' window, estimated: the PE inputs' hold at FF and setup at SS
 
 # REPAIR AND FILL
-set settings(hold_margin) 5.0
+# Sign-off reads the PE inputs' hold at FF 2 to 12 ps worse than this flow does: its own
+# extraction puts the tiles' clock pins later (-6.4 ps against +4.5 ps in one session, read with
+# sign-off's parasitics and with this flow's). The margin covers the largest gap with 5 ps to
+# spare; at FF only PE input pins and scan hops, which keep their own, lie below it.
+set settings(hold_margin) 17.0
+set settings(wires_before_constraints) 1  ;# see flow/setup.tcl
+# Sign-off read the clock-gate enable from u_mask_store.u_send_port.mask[4] 2.4 ps worse than this
+# flow (-1.4 against +1.0 ps at SS). The ECO stage keeps 5 ps on the top's own paths; the PE
+# inputs keep 0, since their hold at FF needs all the window they have.
+set settings(setup_margin) 5.0
+set settings(setup_margin_skip) {pe_rd_valid* pe_rd_offset* pe_rd_shrink* pe_credit*}
 set settings(scan_hold_margin) 3.0      ;# scan hops between the top's own flops
 set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
