@@ -315,17 +315,21 @@ own flip-flops is built first and delayed by a short buffer chain, so that its
 mean lands 35 ps ahead of the middle of the tiles' window. Each SRAM has a
 clock buffer of its own beside its pin. Across the block the insertion is at
 most 556 ps and the skew 69 ps in the flow's report (run r13). In flat
-timing (``make flat-timing`` on the layouts of ``3c58088``, runs t17 and r21)
-the insertion is 567.2 ps at SS and 376.0 ps at FF, the skew across the block
-66.0 ps at SS and 74.2 ps at FF, and at most 51.5 ps inside a tile.
+timing (``make flat-timing`` on the layouts of ``dad34a6``, runs t17 and r22)
+the insertion is 569.6 ps at SS and 377.7 ps at FF, the skew across the block
+67.7 ps at SS and 75.3 ps at FF, and at most 51.5 ps inside a tile.
 
 The PE inputs set that balance. They pass the top through port buffers only,
 so their hold at FF depends on how far the tiles' clock pins lag the top's own
 registers, while the tile's offset decode uses nearly all of its 300 ps at SS.
 The tile pads its own short PE paths for 45 ps (its sign-off bar is 30 ps
-early), and the top's tree is placed so that the remaining window fits. In
-the top's sign-off run on ``3c58088`` 38 PE input pins still miss hold at FF
-by up to 4.7 ps, while the flow's one-corner report gives them +7.1 ps; see
+early), and the top's tree is placed so that the remaining window fits. The
+window is narrow because the tiles' flip-flops lag the top's own by 33.8 ps
+at FF but only 17.1 ps at SS (flat timing on ``3c58088``): the top's register
+branch is mostly cells, the tiles' branch partly long wires. The top's ECO
+stage pads the PE inputs to a hold margin of 17 ps at FF, which covers the
+flow's gap to sign-off, within the setup they have at SS. In sign-off on the
+layouts of ``dad34a6`` the top's setup is +2.3 ps and its hold +2.3 ps; see
 ``runs/pe_window.rst``.
 
 Scan chains

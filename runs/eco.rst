@@ -51,9 +51,26 @@ verdict EQUIVALENT, 4 s for the tile and 8 s for the top, on ``3c58088``'s
 layouts), and sign-off's ``equiv`` check passes at both levels in the whole
 runs of ``signoff_closure.rst``.
 
-Open
-----
+Margins from the measured gaps (``dad34a6``)
+-------------------------------------------
 
-The ECO stage's hold repair judges hold with the flow's own reading, which at
-the top's PE inputs is about 12 ps looser than sign-off's
-(``pe_window.rst``), so it left the top's 38 PE hold misses unrepaired.
+Sign-off reads some paths worse than the flow (``pe_window.rst``), so the
+top's ECO stage now works to margins measured against sign-off: hold to
+17 ps at FF (the PE inputs' gap, 12 ps, with 5 to spare) and setup to 5 ps
+at SS on its own paths (a clock-gate enable read 2.4 ps worse), the PE
+inputs keeping 0 so that their hold keeps the window. The top also reads
+its routed wires before its constraints, so that the port reference is
+picked on them. The tile's stage is unchanged, and so is its layout.
+
+From the flow's stage reports of runs t17 (tile, unchanged) and r22 (top):
+
+==============  ======  =========================  ==========================
+level           stage   setup WNS at SS            hold at FF
+==============  ======  =========================  ==========================
+operand_buffet  route   -0.9 ps (TNS -1.2 ps)      -0.0 ps
+operand_buffet  eco     +3.2 ps                    +8.8 ps
+==============  ======  =========================  ==========================
+
+The ECO stage found two setup misses and hold below its margin; it left no
+miss in the flow's count. Sign-off's ``slack`` check on these layouts passes
+(setup +2.3 ps, hold +2.3 ps).

@@ -59,8 +59,76 @@ sign-off reads this window about 12 ps tighter than the flow, and the ECO
 stage, with its hold margin of 5 ps, repaired none of them. The item stays
 in signoff/pending.
 
-Next step: find the 12 ps between the flow's and sign-off's reading (the
-reference arrival that each computes at FF, and the tile view's hold at its
-PE pins), then pad the 38 paths by that amount at the top, within the +12.5
-to +18.4 ps of setup that the same pins keep at SS, or move the top's
-register tree later by that amount.
+Third attempt: the flow's reading of the window
+----------------------------------------------
+
+The 12 ps between the flow and sign-off came from two places, found by timing
+the same layout (``3c58088`` rebuilt) in one-corner sessions of the layout
+tool:
+
+* **The reference register.** The constraints pick the register nearest the
+  mean clock arrival as they are read (the SDC helper's ``at_mean_arrival``).
+  Every stage read them before its wires, so the pick was made on unwired
+  clock arrivals. On a layout of this attempt, at FF the flow's reference had an early arrival of 281.6 ps
+  where sign-off's had 276.0 ps: 5.6 ps of hold that the flow saw and
+  sign-off did not. Read with the wires first, the flow's session picks
+  sign-off's register (mean 296.97 ps, the register at 296.95 ps).
+* **The extraction.** Read with sign-off's own parasitics (its
+  ``parasitics/FF.spef``) ahead of the constraints, the flow's session gives
+  -6.4 ps where sign-off gives -6.1 ps on the same layout, and +4.5 ps with
+  the flow's own parasitics: the layout tool's extraction puts the tiles'
+  clock pins about 10 ps earlier than sign-off's (``u_tile_0/clk`` at
+  208.1 ps against 218.2 ps at FF in the first run's path).
+
+The cause of the narrow window itself shows in flat timing (``make
+flat-timing`` on the layouts of ``3c58088``, late arrivals): the tiles'
+flip-flops lag the top's own by 33.8 ps at FF but only 17.1 ps at SS. The
+top's register branch is mostly cells (the delay chain and the register
+tree), which slow down twice as much from FF to SS as the tiles' branch,
+whose H-tree wires do not. The PE inputs, which count from the top's
+registers, thus arrive early against the tiles at FF and late at SS.
+
+Fixes kept (commit ``dad34a6``):
+
+* The top reads its extracted wires, or the placement's estimate, before its
+  constraints (``settings(wires_before_constraints)``). The tile keeps its
+  signed-off layout: with the same change its ECO stage closed a PE input
+  path 0.23 ps short of sign-off's setup.
+* The top's ECO hold margin is 17 ps, the largest gap measured (12 ps) with
+  5 ps to spare. The repair stops where a PE input's setup at SS would go
+  below zero.
+* The top's ECO stage keeps 5 ps of setup on its own paths, not the PE
+  inputs: sign-off read a clock-gate enable from
+  ``u_mask_store.u_send_port.mask[4]`` 2.4 ps worse than the flow.
+
+Tried and not kept, each judged on the flow's routed results and sign-off's
+``slack`` check:
+
+* Extraction in OpenROAD for every stage, as sign-off extracts. The tile's
+  views changed, the top's delay chain took a fourth buffer (25.7 ps at SS),
+  and the top's PE inputs missed setup by 19 ps in the flow.
+* A tile PE input budget of 285 ps: the tile relaxed its PE paths and the
+  top's PE inputs missed setup by 21.8 ps. Of 310 ps: the tile could no
+  longer pad its short PE paths and missed hold at FF by 26.1 ps.
+* Padding the tile's short PE paths for 60 ps of early arrival instead of
+  45: the tile missed setup by 24.7 ps on the same paths.
+
+After the third attempt
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's PE report on the layouts of ``dad34a6`` (the wires read first, so
+not in the same frame as the table above):
+
+=========  =====  ===========================  ===========================
+tile       mode   FF: earliest / hold req      SS: latest / setup req
+                  (slack)                      (slack)
+=========  =====  ===========================  ===========================
+u_tile_4   func   290.8 / 281.8 (+9.1)         810.5 / 816.5 (+6.0)
+u_tile_3   func   286.7 / 277.9 (+8.7)         810.2 / 813.8 (+3.6)
+u_tile_4   shift  290.8 / 281.8 (+9.1)         3565.5 / 10126.9 (+6561.4)
+u_tile_3   shift  286.7 / 277.9 (+8.7)         3565.2 / 10124.2 (+6559.0)
+=========  =====  ===========================  ===========================
+
+Sign-off's ``slack`` check on the same layouts (``--only slack``) passes:
+setup +2.3 ps at SS and hold +2.3 ps at FF over the whole top, in both modes.
+The whole run is in ``signoff_release.rst``.

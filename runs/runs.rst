@@ -65,6 +65,7 @@ t16       buffet_tile     final          +0.4    0         +4.1    0         0  
 r20       operand_buffet  final          +0.9    0         +9.4    0         0          78,709 um2
 t17       buffet_tile     final          +0.2    0         +4.1    0         0          5,133 um2
 r21       operand_buffet  final          +2.9    0         +7.1    0         0          78,677 um2
+r22       operand_buffet  final          +3.2    0         +8.8    0         0          78,649 um2
 ========  ==============  =============  ======  ========  ======  ========  =========  ===========
 
 The top's area includes the eight macros and the eight tiles. Records of the
@@ -75,5 +76,7 @@ t13 to t17 and r15 to r21 (scan stitching, PE input window, grids, port
 buffers, the post-route ECO stage) are described in the commit messages and
 the sign-off records (``pe_window.rst``, ``top_port_buffers.rst``,
 ``top_ir.rst``, ``eco.rst``, ``signoff_closure.rst``); t17 and r21 are what
-``make flow`` builds at ``3c58088`` and later. Rebuilt from an empty build
-folder at ``b59a678``, both gave the same final figures as in the table.
+``make flow`` built at ``3c58088``. Rebuilt from an empty build folder at
+``b59a678``, both gave the same final figures as in the table. r22 is the
+top at ``dad34a6`` (port reference read after the wires, ECO margins), on
+the unchanged tile t17; ``pe_window.rst`` has the runs tried on the way.

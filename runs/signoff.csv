@@ -22,3 +22,26 @@ buffet_tile,setup_slack_ns,0.013089
 buffet_tile,synth_cells,17664
 buffet_tile,timed_endpoints,46592
 buffet_tile,wire_length_um,145591
+operand_buffet,bench_child_read_latency_cycles,2
+operand_buffet,bench_child_reads_per_cycle,32
+operand_buffet,bench_cycles,8371
+operand_buffet,bench_drain_stall_fills_per_cycle,1
+operand_buffet,bench_drains_per_cycle,1
+operand_buffet,bench_fills_per_cycle,1
+operand_buffet,bench_parent_to_child_cycles,4
+operand_buffet,bench_shrink_to_free_cycles,8
+operand_buffet,bench_window_end_ns,1698.78
+operand_buffet,bench_window_start_ns,318.78
+operand_buffet,cell_area_um2,8296.95
+operand_buffet,core_area_um2,122463
+operand_buffet,die_area_um2,122489
+operand_buffet,excepted_endpoints,25822
+operand_buffet,exceptions,18
+operand_buffet,hold_slack_ns,0.002326
+operand_buffet,max_delays_ns,15.6896
+operand_buffet,period_ns,0.6896
+operand_buffet,power_mw,191.976
+operand_buffet,setup_slack_ns,0.002271
+operand_buffet,synth_cells,30798
+operand_buffet,timed_endpoints,72889
+operand_buffet,wire_length_um,828147
