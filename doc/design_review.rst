@@ -120,18 +120,19 @@ First review
        the spine and 10 um over the tiles, the tile's analysis fed at the M7
        crossing points that every tile has, and a script that adds both
        levels' drops.
-     - the whole sign-off runs of both levels on the layouts of ``3c58088``
-       (tile 0.267% VDD, 0.262% VSS; top 1.689% VDD, 1.836% VSS) and
-       ``scripts/ir_sum.py`` on those two runs (2.445% and 2.623% at 1.25
-       times peak, against 3%); run record ``runs/top_ir.rst``
+     - the whole sign-off runs of both levels in ``make signoff`` on the
+       layouts of ``dad34a6`` (tile 0.267% VDD, 0.262% VSS; top 1.672% VDD,
+       1.829% VSS) and ``scripts/ir_sum.py`` on those two runs (2.424% and
+       2.613% at 1.25 times peak, against 3%); run records
+       ``runs/top_ir.rst`` and ``runs/ir_peak.rst``
    * - R14
      - Cell-area estimates put the tile near 16,000 cells against 32,000
        planned, and stock clock settings give about 690 ps of insertion.
      - low
      - The first synthesis sets ``CHILD_DEPTH`` and corrects the planned
        sizes. The clock trunk is designed.
-     - first synthesis (plan, Sizes); the top's tree (insertion 589.5 ps in
-       flat timing, plan, Clock trees)
+     - first synthesis (plan, Sizes); the top's tree (insertion 569.6 ps at
+       SS in flat timing on the layouts of ``dad34a6``, plan, Clock trees)
 
 Second reading
 --------------

@@ -10,19 +10,17 @@ chains and a supply grid that ends on M9 under a bump array. Ports, registers
 and their behaviour are specified in the interface document (Interface), and
 the structure and budgets in the plan (Operand buffet hierarchy).
 
-The tile is signed off; the top is not. On the layouts of commit
-``3c58088`` (tile run t17, top run r21) the tile's whole run passed, and the
-top's whole run on that tile failed one check: hold at FF misses by 4.7 ps
-on 38 PE input pins, from ``pe_rd_offset[9]`` into ``u_tile_0``, in both
-modes (run records Sign-off of both levels on the layouts of 3c58088, and PE
-input window at the top). Every other check of the top passed.
+Both levels are signed off. In one ``make signoff`` from a clean checkout
+of ``dad34a6`` (tile run t17, top run r22) the tile and the top give SIGNOFF
+PASS, and the release runs of release 1.0 are recorded in the run record
+Release 1.0.
 
 Outline and pins
 ----------------
 
 The die is 349.984 um square (122,489 um2), as fixed at the RTL freeze
 (Operand buffet hierarchy, RTL freeze). Each tile is 69.984 x 105.03 um
-(7,350.4 um2 in the tile's sign-off run on the layouts of ``3c58088``). The north row (``u_tile_0``
+(7,350.4 um2 in the tile's sign-off run). The north row (``u_tile_0``
 to ``u_tile_3``) stands at R0 and the south row (``u_tile_4`` to
 ``u_tile_7``) is mirrored, with tile columns at x = 32.004, 111.996, 191.988
 and 272.016 um. The tiles stand about 8 um from the north, east and south
@@ -55,8 +53,8 @@ run west to east, and child c is row c mod 4 of tile c div 4. From west to
 east a child's pins are ``pe_rd_valid``, ``pe_rd_shrink``, its five
 ``pe_rd_offset`` bits, its four ``pe_credit`` bits, ``pe_rd_ready``,
 ``pe_data_valid`` and its 64 ``pe_data`` bits. The coordinates are those of
-the floorplan of the layouts of commit ``3c58088``, which has not changed
-since commit ``0c2ab2d``.
+the floorplan of the layouts of ``dad34a6``, which has not changed since
+commit ``0c2ab2d``.
 
 Clocks
 ------
@@ -71,13 +69,14 @@ of the middle of the tiles' window.
 =============================  ============  =================  =========================================
 figure                         limit         value              run
 =============================  ============  =================  =========================================
-insertion across the block     650 ps        567.2 ps SS,       flat timing on the layouts of commit
-                                             376.0 ps FF        ``3c58088`` (runs t17 and r21)
-skew across the block          120 ps        66.0 ps SS,        the same
-                                             74.2 ps FF
+insertion across the block     650 ps        569.6 ps SS,       flat timing on the layouts of
+                                             377.7 ps FF        ``dad34a6`` (runs t17 and r22)
+skew across the block          120 ps        67.7 ps SS,        the same
+                                             75.3 ps FF
 skew in a tile                 60 ps         51.5 ps            the same
-top latency and skew           --            489.6 ps, 33.7 ps  the top's whole sign-off run on the
-                                                                layouts of ``3c58088``, at SS
+top latency and skew           --            489.4 ps, 32.8 ps  the top's sign-off run on the same
+                                                                layouts, at SS
+tile latency and skew          --            231.6 ps, 46.5 ps  the tile's sign-off run
 =============================  ============  =================  =========================================
 
 ``ctrl_clk`` (200 MHz, asynchronous to ``clk``) enters on the west edge at
@@ -241,18 +240,19 @@ the cells and leave out the bumps and the package.
 =====================  ===========  ========================  ==============================================
 drop                   limit        value                     run
 =====================  ===========  ========================  ==============================================
-tile at peak           0.5%         0.267% VDD, 0.262% VSS    the tile's whole sign-off run on the layouts
-                                                              of ``3c58088``
-top at peak            1.9%         1.689% VDD, 1.836% VSS    the top's whole sign-off run on the same
-                                                              layouts
-both levels at         3% a rail    2.445% VDD, 2.623% VSS    ``scripts/ir_sum.py`` on those two runs
+tile at peak           0.5%         0.267% VDD, 0.262% VSS    the tile's sign-off run on the layouts of
+                                                              ``dad34a6``
+top at peak            1.9%         1.672% VDD, 1.829% VSS    the top's sign-off run on the same layouts
+both levels at         3% a rail    2.424% VDD, 2.613% VSS    ``scripts/ir_sum.py`` on those two runs
 1.25 x peak
 =====================  ===========  ========================  ==============================================
 
-The top's worst VDD point is at (111.1, 182.8) um. The power behind these
-figures is 12.31 mW for a tile and 191.88 mW for the block, of which
-156.17 mW is counted for the macros, each SRAM at its estimated 3 mW (run
-record Top IR share).
+The top's worst points are at (111.1, 182.8) um on VDD and (111.0, 182.5) um
+on VSS, in the spine. The power behind these figures is 12.31 mW for a tile
+and 191.98 mW for the block, of which 156.44 mW is counted for the macros
+(the eight SRAMs at 4.17 to 4.31 mW each from their placeholder Liberty
+view, an estimate, and the eight tiles); see the run record Static IR drop at
+peak power.
 
 Views
 -----
@@ -289,17 +289,20 @@ Estimates and unchecked items
 * The SRAM macro has a typical timing view only. The constraints derate its
   cell delays by 10% early and late at every corner, so every path through a
   macro, and the SS and FF views of the top, rest on that estimate.
-* The SRAM macro has no power model. Each is taken at 3 mW, so the top's
-  power and IR drop are estimates.
+* The SRAM macro's power comes from its placeholder Liberty view (about
+  4.2 mW each at the workload, against the plan's 3 mW), so the top's power
+  and IR drop are estimates.
 * DRC ran on a sample of windows, 36 of the tile's 77 and 252 of the top's
-  1,260 in each whole run; the windows checked with further seeds are in the
-  run record DRC coverage once it is written.
+  1,260 in each run, with three further draws a level on the release
+  layouts (run record DRC coverage). Markers in rules that stock blocks
+  break too were not judged.
 * The kit has no LVS deck and no antenna rules. LVS traced metal and vias to
   the cells' pins and extracted no device. At the top the SRAMs were taken as
   their LEF pins and the tiles traced to their pins only.
 * Equivalence with the RTL was proved with ``scan_en`` low, and the
   ``scan_out`` ports were not compared.
 * Power comes from activity without cell delays, so glitch power is left out.
-* Flat timing counts the port budgets from the mean arrival over every flop
-  of the flat design, not over the top's own registers as the specification
-  does, and so misses setup by 4.97 ps on one port path at SS.
+* The top's gate-level runs in sign-off simulate the tiles from their RTL;
+  the tiles' netlists run in the tile's own gate-level runs.
+* The hand-off timing views carry the ``func`` mode only; shift-mode timing
+  is in the shift constraints.
