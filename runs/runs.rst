@@ -80,3 +80,6 @@ the sign-off records (``pe_window.rst``, ``top_port_buffers.rst``,
 ``b59a678``, both gave the same final figures as in the table. r22 is the
 top at ``dad34a6`` (port reference read after the wires, ECO margins), on
 the unchanged tile t17; ``pe_window.rst`` has the runs tried on the way.
+``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of ``dad34a6`` rebuilt
+t17 and r22 and signed both off (setup +13.1 and +2.3 ps, hold +2.3 and
++2.3 ps in sign-off; ``signoff_release.rst``).
