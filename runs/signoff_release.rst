@@ -96,5 +96,5 @@ Here ``lock`` and ``record`` were compared and passed at the tile. At the top
 top reads, and without it the tiles' power was not counted, which failed
 ``record`` (93.5 against 191.98 mW). The release runs are repeated on the
 project's own build folder, whose final DEF and netlists are identical to
-the clean checkout's (the GDS files differ only in their stream dates).
+the clean checkout's; its GDS files are streamed from those DEFs in its own runs.
 
