@@ -94,7 +94,18 @@ read through ``-D flow=...``, first the tile and then the top, each
 Here ``lock`` and ``record`` were compared and passed at the tile. At the top
 ``levels`` did not take the tile's release run as judging the GDS that the
 top reads, and without it the tiles' power was not counted, which failed
-``record`` (93.5 against 191.98 mW). The release runs are repeated on the
-project's own build folder, whose final DEF and netlists are identical to
-the clean checkout's; its GDS files are streamed from those DEFs in its own runs.
+``record`` (93.5 against 191.98 mW).
 
+The release runs were then repeated on ``965be64`` on the project's own
+build folder, whose final DEF and netlists of both levels are identical to
+the clean checkout's (its GDS files are streamed from those DEFs in its own
+runs), the tile first and then the top, as ``make signoff`` runs them::
+
+    SIGNOFF PASS buffet_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS operand_buffet: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Both levels pass the release bars, with ``lock``, ``levels`` and ``record``
+compared. Every check line of both runs is in
+``reports/release_signoff.txt``.

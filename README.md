@@ -18,11 +18,12 @@ checkout of commit `dad34a6` (tile run t17, top run r22) gives SIGNOFF PASS at
 `buffet_tile` (26 checks) and at `operand_buffet` (29 checks, `levels` among
 them), and all eleven of the project's own checks pass
 (`runs/signoff_release.rst`). Release 1.0 is commit `965be64`, which holds
-those layouts' inputs unchanged and their record in `runs/signoff.csv`. Its
-`signoff run --release` runs are recorded in the same file: the tile's gives
-SIGNOFF PASS; the top's first one failed `levels` and `record`, as the tile's
-release run had read the layouts from the clean checkout's folder, and is
-being run again on the project's own build folder. The RTL is frozen at
+those layouts' inputs unchanged and their record in `runs/signoff.csv`; its
+`signoff run --release` runs give SIGNOFF PASS at the tile (28 checks) and at
+the top (31 checks, with `lock`, `levels` and `record` compared), on the
+project's own build of the same layouts. A first release run of the top, on
+the clean checkout's folder, failed `levels` and `record` and is recorded
+there too. The RTL is frozen at
 commit `0b0254f`.
 
 ## Targets and results
@@ -82,7 +83,8 @@ Open and not checked:
   measured against sign-off (`runs/pe_window.rst`).
 - At the top, sign-off's gate-level runs take the tiles as RTL; the tiles'
   netlists run in the tile's own gate-level runs (`runs/bist_march.rst`).
-- DRC is checked on samples of windows; the hand-off timing views carry the
+- DRC is checked on samples of windows (four draws a level, the union not
+  measured; `runs/drc_coverage.rst`); the hand-off timing views carry the
   `func` mode only; the SRAM's timing and power views are placeholders.
 
 ## Building and testing
