@@ -8,6 +8,7 @@ include tb/bench.mk
 include model/murphi/model.mk
 include verify.mk
 include checks.mk
+include eco/eco.mk
 
 PYTHON ?= python3
 LEVELS := buffet_tile operand_buffet

@@ -1,0 +1,119 @@
+# CONTROL RESET FLUSH
+# The change to the control port's reset, as patches of the released RTL and bench. The patched
+# copies, their synthesis and the layout change live under build/, and the released sources
+# and flow stay as they are.
+ifndef SYNTH
+include tools/tools.mk
+endif
+
+PYTHON ?= python3
+ECO_ROOT := build/eco
+ECO_SRC := $(ECO_ROOT)/src
+ECO_FLOW := $(FLOW_ROOT)/operand_buffet_eco
+ECO_RTL_PATCH := eco/rtl.patch
+ECO_BENCH_PATCH := eco/bench.patch
+ECO_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# PATCHED SOURCES
+# A fresh copy of rtl/, sim/ and tb/ with both patches applied, remade when any input changes
+$(ECO_SRC)/inputs.stamp: flow-stamp-force
+	@mkdir -p $(ECO_SRC)
+	@$(PYTHON) flow/stamp.py $@ $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(sort $(wildcard rtl/*.sv sim/*.sv)) tb/operand_buffet_tb.sv
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.stamp
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/sim $(ECO_SRC)/tb $(ECO_SRC)/released_rtl
+	cp -r rtl sim tb $(ECO_SRC)/
+	cp -r rtl $(ECO_SRC)/released_rtl
+	cd $(ECO_SRC) && patch -p0 --no-backup-if-mismatch < $(CURDIR)/$(ECO_RTL_PATCH)
+	cd $(ECO_SRC) && patch -p0 --no-backup-if-mismatch < $(CURDIR)/$(ECO_BENCH_PATCH)
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+
+# SYNTHESIS OF THE PATCHED RTL
+# Its stamp holds the content of the patched files, so a new copy with the same text changes nothing
+$(ECO_FLOW)/synth/files.f: $(ECO_SRC)/applied
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(addprefix $(ECO_SRC)/,$(ECO_DESIGN_FILES)) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_FLOW)/synth/inputs.stamp: $(ECO_FLOW)/synth/files.f flow-stamp-force
+	@$(PYTHON) flow/stamp.py $@ @$< tools/synth.tcl constraints/operand_buffet_func.sdc
+
+$(ECO_FLOW)/synth/operand_buffet.v: $(ECO_FLOW)/synth/inputs.stamp
+	$(call synthesize,operand_buffet,$(ECO_FLOW)/synth,$(ECO_FLOW)/synth/files.f,constraints/operand_buffet_func.sdc)
+	$(PYTHON) flow/cell_count.py $@ $(ECO_FLOW)/synth/cell_usage_flat.txt $(ECO_FLOW)/synth/cell_count.txt
+	@head -8 $(ECO_FLOW)/synth/cell_count.txt
+
+.PHONY: eco-synth
+eco-synth: $(ECO_FLOW)/synth/operand_buffet.v
+
+# LAYOUT CHANGE
+# Starts from the released top after its repair stage. The change is made in place and routed
+# as route.odb of its own folder, then the released repair and final stages run on it unchanged.
+ECO_RELEASE := $(FLOW_ROOT)/operand_buffet
+eco_env = FLOW_LEVEL=operand_buffet FLOW_BUILD=$(ECO_FLOW) FLOW_ROOT=$(FLOW_ROOT) FLOW_START=$(1) FLOW_CORNERS="slow fast" \
+	FLOW_RELEASE=$(ECO_RELEASE) FLOW_SYNTH=$(ECO_FLOW)/synth/operand_buffet.v
+
+$(ECO_FLOW)/route.stamp: $(ECO_RELEASE)/eco.odb $(ECO_FLOW)/synth/operand_buffet.v $(TILE_VIEWS) flow-stamp-force
+	@$(PYTHON) flow/stamp.py $@ $(ECO_RELEASE)/eco.odb $(ECO_RELEASE)/eco.spef $(ECO_FLOW)/synth/operand_buffet.v \
+		flow/control_flush.tcl $(FLOW_COMMON) flow/operand_buffet/settings.tcl constraints/operand_buffet_func.sdc $(TILE_VIEWS)
+
+$(ECO_FLOW)/route.odb: $(ECO_FLOW)/route.stamp
+	$(call eco_env,$(ECO_RELEASE)/eco.odb) $(call layout,flow/control_flush.tcl,$(ECO_FLOW)/control_flush.log)
+	@grep -h "^control flush\|^CONTROL_FLUSH" $(ECO_FLOW)/control_flush.log
+
+$(ECO_FLOW)/eco.stamp: $(ECO_FLOW)/route.odb flow-stamp-force
+	@$(PYTHON) flow/stamp.py $@ $(ECO_FLOW)/route.odb flow/eco.tcl $(FLOW_COMMON) flow/operand_buffet/settings.tcl \
+		constraints/operand_buffet_func.sdc
+
+$(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.stamp
+	$(call eco_env,$(ECO_FLOW)/route.odb) $(call layout,flow/eco.tcl,$(ECO_FLOW)/eco.log)
+	@grep -h "^ECO \|^ECO:" $(ECO_FLOW)/eco.log
+
+$(ECO_FLOW)/final.stamp: $(ECO_FLOW)/eco.odb flow-stamp-force
+	@$(PYTHON) flow/stamp.py $@ $(ECO_FLOW)/eco.odb flow/final.tcl $(FLOW_COMMON) flow/operand_buffet/settings.tcl \
+		constraints/operand_buffet_func.sdc
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.stamp
+	$(call eco_env,$(ECO_FLOW)/eco.odb) $(call layout,flow/final.tcl,$(ECO_FLOW)/final.log)
+	@grep -h "^FINAL:" $(ECO_FLOW)/final.log
+
+# GDS, VIEWS AND PICTURE
+$(ECO_FLOW)/klayout.lyt: $(LAYOUT_TECH) $(flow_lefs_operand_buffet)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LAYOUT_TECH) --output $@ \
+		--lef-files $(flow_lefs_operand_buffet) --reference-dir $(ECO_FLOW)
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb $(ECO_FLOW)/klayout.lyt $(flow_gds_cells_operand_buffet)
+	GDS_ALLOW_EMPTY="$(flow_gds_empty_operand_buffet)" klayout -zz -rd design_name=operand_buffet \
+		-rd in_def=$(ECO_FLOW)/final.def -rd in_files="$(flow_gds_cells_operand_buffet)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(ECO_FLOW)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_FLOW)/gds.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW)/gds.log; rm -f $@; exit 1; }
+	@grep -h "ERROR\|WARNING" $(ECO_FLOW)/gds.log || true
+
+ECO_VIEWS := $(ECO_FLOW)/views/operand_buffet.lef $(foreach tag,$(VIEW_CORNERS),$(ECO_FLOW)/views/operand_buffet_$(tag).lib)
+$(ECO_VIEWS) &: $(ECO_FLOW)/final.odb flow/views.tcl constraints/operand_buffet_func.sdc
+	$(foreach tag,$(VIEW_CORNERS),FLOW_LEVEL=operand_buffet FLOW_BUILD=$(ECO_FLOW) FLOW_ROOT=$(FLOW_ROOT) \
+		FLOW_START=$(ECO_FLOW)/final.odb FLOW_CORNERS="$(view_corner_$(tag))" \
+		$(call layout,flow/views.tcl,$(ECO_FLOW)/views_$(tag).log) &&) true
+
+$(ECO_FLOW)/final.png: $(ECO_FLOW)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(flow_lefs_operand_buffet)" FLOW_DEF=$(ECO_FLOW)/final.def FLOW_PICTURE=$@ \
+		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(ECO_FLOW)/picture_final.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW)/picture_final.log; exit 1; }
+
+.PHONY: eco-flow eco-handoff
+eco-flow: $(ECO_FLOW)/final.gds $(ECO_VIEWS) $(ECO_FLOW)/final.png
+
+# The ECO top's hand-off set, beside the released one
+ECO_HANDOFF := build/handoff_eco
+eco-handoff: eco-flow
+	mkdir -p $(ECO_HANDOFF)
+	cp $(ECO_FLOW)/final.gds $(ECO_HANDOFF)/operand_buffet.gds
+	cp $(ECO_FLOW)/final.v $(ECO_HANDOFF)/operand_buffet.v
+	cp $(ECO_FLOW)/final.spef $(ECO_HANDOFF)/operand_buffet.spef
+	cp $(ECO_FLOW)/views/operand_buffet.lef $(ECO_FLOW)/views/operand_buffet_*.lib $(ECO_HANDOFF)/
+	cp constraints/operand_buffet_func.sdc constraints/operand_buffet_shift.sdc $(ECO_HANDOFF)/
+	ls $(ECO_HANDOFF)
