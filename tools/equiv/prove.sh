@@ -46,7 +46,12 @@ done
 libs+=("$lib_dir/fakeram_256x128.lib")
 
 # REFERENCE
-python3 flow/rtl_files.py "$level" "$work/in/files.f"
+# The level's RTL, or the file list named by EQUIV_RTL_LIST for a patched copy
+if [[ -n ${EQUIV_RTL_LIST:-} ]]; then
+    cp "$EQUIV_RTL_LIST" "$work/in/files.f" || fail "no file list $EQUIV_RTL_LIST"
+else
+    python3 flow/rtl_files.py "$level" "$work/in/files.f"
+fi
 ref_options=(--top "$level" --threads "$EQUIV_THREADS")
 for lib in "${libs[@]}"; do ref_options+=(--lib "$lib"); done
 for box in $boxes; do ref_options+=(--blackbox "$box"); done
