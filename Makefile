@@ -32,9 +32,10 @@ early: flow
 	signoff run signoff/operand_buffet.toml --early build/flow/operand_buffet/place.def --out build/signoff/early_operand_buffet
 
 # SIGN-OFF
-# Rebuilds both levels to GDS and the hand-off views, then runs the sign-off command on the
-# tile and the top and the project's own checks. Its failures are the next work.
-signoff: handoff
+# Rebuilds both levels and the ECO top to GDS and the hand-off views, then runs the sign-off
+# command on the tile, the released top and the ECO top, and the project's own checks. Its
+# failures are the next work.
+signoff: handoff eco-handoff
 	scripts/signoff_all.sh
 
 # DRC SAMPLES
@@ -77,3 +78,18 @@ handoff: flow $(TOP_VIEWS)
 		cp $(FLOW_ROOT)/$(level)/views/$(level).lef $(FLOW_ROOT)/$(level)/views/$(level)_*.lib $(HANDOFF)/ && \
 		cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(HANDOFF)/ &&) true
 	ls $(HANDOFF)
+
+# RECORD PICTURES
+# Small pictures of the finished and placed levels for runs/ and the README, written by make
+# record-pictures from the DEFs of the last layouts
+RECORD_PICTURE_WIDTH := 900
+record_picture = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=$(RECORD_PICTURE_WIDTH) FLOW_LEFS="$(flow_lefs_$(1))" \
+	FLOW_DEF=$(2) FLOW_PICTURE=$(3) $(OPENROAD) -no_init -no_splash -exit flow/record_picture.tcl > build/record_picture.log 2>&1 \
+	|| { tail -20 build/record_picture.log; exit 1; }
+
+.PHONY: record-pictures
+record-pictures:
+	$(foreach level,$(LEVELS),$(foreach stage,place final,\
+		$(call record_picture,$(level),$(FLOW_ROOT)/$(level)/$(stage).def,runs/$(level)_$(stage).jpg) &&)) true
+	$(call record_picture,operand_buffet,$(ECO_FLOW)/final.def,runs/operand_buffet_eco_final.jpg)
+	ls -la runs/*.jpg

@@ -178,3 +178,124 @@ Second reading
        the same feed points.
      - floorplan check rule "tile step" (80 um, four pitches); the tile's
        supply sources script checks that every tile has the same feed points
+
+Review of the control reset flush
+---------------------------------
+
+Release 1.0 kept the control port's reset rules only while ``clk`` ran at
+least 1.5 times as fast as ``ctrl_clk``. The change for release 1.1 (a flush
+with the ``clk`` side after every control reset) was read against the
+requirements and Interface, Control reset, by someone who had no part in it,
+and worked through cycle by cycle at the clock ratios 0.5, 1 and 7.25, with
+``clk`` stopped, at each phase of the crossing, with a core reset during a
+control reset, from random start states and in the scan modes. Cases were
+also run on the port alone with a synchronizer model that takes a change
+within 0.6 ns of an edge at that edge or the next, at random. E1 was found in
+the first form of the change and fixed before layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E0
+     - Release 1.0 at ``clk``/``ctrl_clk`` = 0.5 and 1. A control reset lands
+       after the request synchronizer's first or second stage has taken the
+       request. The core performs the abandoned access A after the next
+       access B was accepted, the low gap of the request is never sampled,
+       and B is acknowledged with A's result (B lost, its read returns A's
+       data) or performed twice.
+     - high
+     - The flush: no request is taken after a control reset until the
+       ``clk`` side has shown its request synchronizer low and its
+       acknowledge down.
+     - ``ctrl_reset`` and ``ctrl_ratio`` at 0.5 and 1 (8 cases fail on the
+       released RTL, ``make eco-bench``); fault ``flush_skipped``
+   * - E1
+     - Resets 1 to 8 ``ctrl_clk`` cycles apart at ratio 0.5 or below, in the
+       first form of the flush. A second reset while ``flush_req`` is low but
+       the last acknowledge is still seen raised ``flush_req`` for one edge.
+       The ``clk`` side sampled that pulse after the next request R1 had been
+       accepted and answered it, and a third reset was then cleared by that
+       stale acknowledge while R1 was still crossing. R1 was performed with
+       R2's fields, or R2 acknowledged without being performed.
+     - high
+     - ``flush_drain``: the reset first waits for the last acknowledge to be
+       seen low and only then raises ``flush_req``, so every flush is one
+       whole four-phase cycle and each acknowledge answers a flush raised
+       after the request fell.
+     - the close-reset cases of ``ctrl_ratio`` and ``ctrl_reset``; fault
+       ``flush_no_drain``; the port-alone runs with the random synchronizer
+       model (3 of 6 seeds failed before the fix, none after)
+   * - E2
+     - The reset acts two ``ctrl_clk`` edges after the pin falls, and
+       ``ctrl_ack`` of the abandoned access can still rise in that window. A
+       master that raises its next request as soon as it sees the pin high
+       after a one-edge pulse can take that acknowledge as its own. This
+       holds for release 1.0 too.
+     - medium
+     - Interface, Control reset: the pin must be low across at least three
+       ``ctrl_clk`` rising edges, so the port is in reset before it rises.
+     - the ratio cases raise B only once the port's reset has acted, also
+       after one-edge pulses
+   * - E3
+     - Interface, Control reset still gave the 1.5 times limit and "two
+       ``ctrl_clk`` edges after the reset", and said nothing of an
+       abandoned access, of the stopped clock or of the flush's latency.
+     - medium
+     - The section was rewritten: the rules at any ratio, the outcome of the
+       abandoned access, the stopped clock and the latency of the flush.
+       The 1.5 times condition left Interface and Integration.
+     - ``ctrl_ratio`` (the first request's latency is printed in every case and
+       recorded in ``runs/control_flush.rst``)
+   * - E4
+     - The sign-off configuration listed neither new crossing, and the
+       reason given for the hold registers no longer said what guards them.
+       ``flush_ack`` combines two synchronizers from one domain, which the
+       crossing check does not judge.
+     - medium
+     - ``flush_req`` and ``flush_ack`` are listed as two-flop synchronizers
+       and the reason for the hold registers names the flush. The
+       recombination is covered by simulation only.
+     - sign-off ``crossings`` on the ECO top; the port-alone runs with the
+       random synchronizer model
+   * - E5
+     - The scan chain figures changed: three flip-flops join a ``clk`` chain
+       and four the ``ctrl_clk`` chain.
+     - low
+     - Operand buffet hierarchy, Scan chains gives the new lengths (1,058 and
+       54).
+     - ``make eco-scan-shift`` through all 84 chains of the ECO top
+   * - E6
+     - No start-up rule covered a random start. At power-up or after a scan
+       load the port can be in an access with arbitrary fields and perform
+       it in the first ``clk`` cycles, before any reset acts. Only the core
+       reset undoes that write, and a core reset that ends before the control
+       reset has acted lets such an access through. One of 40 random starts
+       at 0.5 acknowledged a first request without performing it.
+     - medium
+     - Interface, Resets: both resets are asserted together while both clocks
+       run, and ``rst_n`` is released no earlier than three ``ctrl_clk`` and
+       three ``clk`` cycles after ``ctrl_rst_n`` fell.
+     - every bench run starts from random flop values in sign-off's gate
+       simulation and holds both resets from time zero
+   * - E7
+     - In the first form, ``flush_req`` rose at the edge at which the request
+       fell, so ``flush_ack`` was safe only while the two synchronizers kept
+       their order, which rests on the one-period delay bound between the
+       clocks.
+     - low
+     - With ``flush_drain`` the request falls at least one edge before
+       ``flush_req`` rises.
+     - the port-alone runs with the random synchronizer model
+   * - E8
+     - The comments of the first form ran long, and the one on
+       ``flush_ack`` held only where E1 did not occur.
+     - low
+     - Shortened, and the comment states the order that ``flush_drain``
+       gives.
+     - none

@@ -95,10 +95,11 @@ Resets
 Both resets are asynchronous at the pin and synchronized by two flip-flops in
 their own domain. The kit's scan flip-flops have no asynchronous reset, so
 each clock must run while its reset is low, and a reset takes effect two
-edges after the pin falls. At power-up both resets are asserted while both
-clocks run. Neither waits for the other, so they may be released in either
-order. A control access made while the core is still in reset waits and is
-performed once the core reset has ended.
+edges after the pin falls. At power-up and after a scan test both resets are
+asserted while both clocks run, and ``rst_n`` stays low until at least three
+``ctrl_clk`` and three ``clk`` cycles after ``ctrl_rst_n`` fell. They may then
+be released in either order. A control access made while the core is still
+in reset waits and is performed once the core reset has ended.
 
 Core reset (``rst_n``):
 
@@ -115,14 +116,16 @@ Core reset (``rst_n``):
 
 Control reset (``ctrl_rst_n``):
 
+* The pin must be low across at least three ``ctrl_clk`` rising edges.
 * Alone it returns the ``ctrl_clk`` side to idle with ``ctrl_ack`` and
   ``ctrl_rdata`` low and leaves the core registers as they were. An access in
-  progress is abandoned, and the first request after the reset is delayed
-  until the core's acknowledge has fallen, but never lost.
-* A control reset in the middle of an access is safe only while ``clk`` runs
-  at least 1.5 times as fast as ``ctrl_clk``, which is 300 MHz at a 200 MHz
-  ``ctrl_clk``. The functional clocks give 7.25 times. The details are in
-  Interface, Control reset.
+  progress is abandoned and performed once or not at all. The port then
+  completes a flush with the ``clk`` side before it takes the next request,
+  which is delayed but never lost, merged or performed twice.
+* These rules hold at any ratio of ``clk`` to ``ctrl_clk``. With ``clk``
+  stopped the next request waits until ``clk`` runs. The details are in
+  Interface, Control reset. Release 1.0, which has no flush, keeps them only
+  while ``clk`` runs at least 1.5 times as fast as ``ctrl_clk``.
 
 Port budgets
 ------------

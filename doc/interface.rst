@@ -279,6 +279,14 @@ software sets ``traffic_enable`` after the March.
 Resets
 ------
 
+At power-up, and after a scan test, every flip-flop holds an arbitrary value,
+and the control port can perform one access with arbitrary fields before a
+reset has acted. Both resets are therefore asserted together while both
+clocks run, and ``rst_n`` is released no earlier than three ``ctrl_clk``
+cycles and three ``clk`` cycles after ``ctrl_rst_n`` fell, so that the core
+reset clears anything such an access wrote. The two pins may then be released
+in either order.
+
 Core reset
 ~~~~~~~~~~
 
@@ -313,18 +321,35 @@ counts as acknowledged before the reset.
 Control reset
 ~~~~~~~~~~~~~
 
-``ctrl_rst_n`` is synchronized by two flip-flops on ``ctrl_clk``. A control
-reset alone returns the ``ctrl_clk`` side to idle with ``ctrl_ack`` and
-``ctrl_rdata`` low, and leaves the core registers as they were. An access in
-progress is abandoned. If it was already acknowledged by the core, the core
-drops its acknowledge once it sees the request low. After the control reset
-the port takes no new request until that acknowledge has fallen, so the first
-request after the reset is delayed but never lost.
+``ctrl_rst_n`` is synchronized by two flip-flops on ``ctrl_clk`` and must be
+held low across at least three rising edges of ``ctrl_clk``, so that the port
+is in reset before the pin rises. A control reset alone returns the
+``ctrl_clk`` side to idle with ``ctrl_ack`` and ``ctrl_rdata`` low, and leaves
+the core registers as they were. The rules below hold at any ratio of the two
+clocks, and with ``clk`` stopped.
 
-This holds while ``clk`` runs at least 1.5 times as fast as ``ctrl_clk``
-(7.25 times in ``func``). An access cut short by a control reset can still be
-performed by the core up to two ``clk`` edges later, and the next request is
-taken two ``ctrl_clk`` edges after the reset at the earliest.
+* An access in progress is abandoned and returns nothing to the master. If
+  the core has not performed it yet, the core performs it once, in full, or
+  not at all. It never performs part of it, never performs it twice and never
+  mixes it with the next access.
+* After the reset the port completes a flush with the ``clk`` side before it
+  takes a request. The flush ends once the core side has seen the abandoned
+  request low and dropped its acknowledge. A request raised during the flush
+  waits at the port, and is then performed exactly once and acknowledged as
+  usual.
+* The flush makes the first request after a reset slower. Raised in the
+  first cycle after the reset, it is acknowledged 11.5 to 12.5 ``ctrl_clk``
+  cycles later with the functional clocks, 17.5 to 18.5 with ``clk`` at the
+  ``ctrl_clk`` frequency and 25.5 to 26.5 with ``clk`` at half of it, against
+  about 6 for any other request (the bench's ratio cases, recorded in
+  ``runs/control_flush.rst``).
+* While ``clk`` is stopped the flush cannot end, so the next request waits
+  until ``clk`` runs. It is never lost or merged with the abandoned access,
+  which the core may still perform when ``clk`` starts again.
+
+Release 1.0 took the next request two ``ctrl_clk`` edges after the reset
+without a flush. It kept these rules only while ``clk`` ran at least 1.5
+times as fast as ``ctrl_clk``.
 
 Concurrent requests
 -------------------
@@ -344,7 +369,8 @@ credits arriving as the head line retires                   the arriving pulses 
                                                             decision and free-entry counts
 credit pulse at a full register-file counter                ignored
 control access during a core reset                          see Core reset
-control access during a control reset                       abandoned, see Control reset
+control access during a control reset                       abandoned, performed once or not at all; the next
+                                                            request waits for the flush, see Control reset
 March start with a line held, traffic enabled or a March    refused, ``ERROR.march_refused``
 running
 traffic-enable write during a March                         refused, ``ERROR.enable_refused``

@@ -340,8 +340,10 @@ column or spine area, each chain in one clock domain, with the first stages
 of synchronizers at the head of their chain so that no chain ends on one.
 The tile has 9 chains of 1,014 to 1,015 flip-flops. The top has 72 chains
 through the tiles, 11 of 1,055 to 1,056 flip-flops on ``clk`` and one of 50 on
-``ctrl_clk``. The kit's scan flip-flop has only an inverting output, so every
-chain inverts at each stage, which the shift test counts.
+``ctrl_clk``. The control reset flush of release 1.1 adds three flip-flops to
+chain 72 (1,058) and four to chain 83 (54). The kit's scan flip-flop has only
+an inverting output, so every chain inverts at each stage, which the shift
+test counts.
 
 Power grid and bumps
 --------------------

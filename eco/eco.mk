@@ -117,3 +117,112 @@ eco-handoff: eco-flow
 	cp $(ECO_FLOW)/views/operand_buffet.lef $(ECO_FLOW)/views/operand_buffet_*.lib $(ECO_HANDOFF)/
 	cp constraints/operand_buffet_func.sdc constraints/operand_buffet_shift.sdc $(ECO_HANDOFF)/
 	ls $(ECO_HANDOFF)
+
+# OWN CHECKS ON THE ECO TOP
+# The same checks as on the released top, run on the ECO's layout with the released tile. They
+# read built results and build nothing, so a missing input fails the check. The flat-timing
+# script finds both levels under one folder, here a folder of links.
+ECO_CHECKS := $(ECO_ROOT)/checks
+ECO_LEVELS := $(ECO_ROOT)/levels
+ECO_TILE := $(FLOW_ROOT)/buffet_tile
+ECO_SIGNOFF := build/signoff/operand_buffet_eco
+
+.PHONY: eco-checks eco-levels eco-flat-timing eco-check-targets eco-ir-sum eco-scan-shift \
+	eco-reset-xcheck eco-reset-xcheck-gates eco-read-views eco-equiv
+eco-checks: eco-flat-timing eco-check-targets eco-ir-sum eco-scan-shift eco-reset-xcheck eco-reset-xcheck-gates \
+	eco-read-views eco-equiv
+
+eco-levels:
+	@mkdir -p $(ECO_LEVELS)
+	@ln -sfn $(abspath $(ECO_TILE)) $(ECO_LEVELS)/buffet_tile
+	@ln -sfn $(abspath $(ECO_FLOW)) $(ECO_LEVELS)/operand_buffet
+
+eco-flat-timing: FLOW_ROOT := $(ECO_LEVELS)
+eco-flat-timing: eco-levels
+	@mkdir -p $(ECO_CHECKS)
+	$(PYTHON) scripts/flat_timing.py spef $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef $(ECO_CHECKS)/operand_buffet_flat.spef
+	$(call flat_timing,SS,$(ECO_CHECKS),$(ECO_CHECKS)/operand_buffet_flat.spef)
+	$(call flat_timing,FF,$(ECO_CHECKS),$(ECO_CHECKS)/operand_buffet_flat.spef)
+	$(PYTHON) scripts/flat_timing.py verdict --slow $(ECO_CHECKS)/flat_timing_SS.rpt \
+		--fast $(ECO_CHECKS)/flat_timing_FF.rpt --json $(ECO_CHECKS)/flat_timing.json
+
+eco-check-targets:
+	@mkdir -p $(ECO_CHECKS)
+	$(PYTHON) scripts/check_targets.py --top-netlist $(ECO_FLOW)/final.v --top-def $(ECO_FLOW)/final.def \
+		--workload-log $(ECO_SIGNOFF)/bench/run.test=workload.log --json $(ECO_CHECKS)/targets.json
+
+eco-ir-sum:
+	$(PYTHON) scripts/ir_sum.py --top $(ECO_SIGNOFF)
+
+eco-scan-shift:
+	@$(PYTHON) scripts/scan_shift.py bench operand_buffet $(SCAN_ROOT)/operand_buffet_eco $(ECO_FLOW)/final.def \
+		$(ECO_FLOW)/final.v --tile-def $(scan_layout_buffet_tile) --more-netlists $(FLOW_ROOT)/buffet_tile/final.v \
+		--models $(SCAN_CELL_MODELS)
+	$(call scan_shift_run,$(SCAN_ROOT)/operand_buffet_eco,eco-scan-shift,)
+
+eco-reset-xcheck:
+	@mkdir -p $(ECO_CHECKS)/reset
+	@$(PYTHON) scripts/reset_xcheck.py rtl $(ECO_CHECKS)/reset/files.f --rtl-dir $(ECO_SRC)/rtl
+	$(call reset_xcheck_run,$(ECO_CHECKS)/reset,eco-reset-xcheck,,$(call simulate,$(ECO_CHECKS)/reset/files.f,reset_xcheck_tb))
+
+eco-reset-xcheck-gates:
+	@mkdir -p $(ECO_CHECKS)/reset_gates
+	@$(PYTHON) scripts/reset_xcheck.py lvt-models $(ECO_CHECKS)/reset_gates/lvt_models.v $(CELL_MODEL_FILES)
+	@$(PYTHON) scripts/reset_xcheck.py netlist $(ECO_CHECKS)/reset_gates/files.f \
+		$(ECO_FLOW)/final.v $(FLOW_ROOT)/buffet_tile/final.v \
+		--models $(CELL_MODEL_FILES) $(ECO_CHECKS)/reset_gates/lvt_models.v
+	$(call reset_xcheck_run,$(ECO_CHECKS)/reset_gates,eco-reset-xcheck-gates,,$(call simulate_gates,$(ECO_CHECKS)/reset_gates/files.f,reset_xcheck_tb))
+
+eco-read-views:
+	$(PYTHON) scripts/read_views.py $(FLOW_ROOT)/buffet_tile/views/buffet_tile.lef \
+		$(foreach tag,$(VIEW_CORNERS),$(FLOW_ROOT)/buffet_tile/views/buffet_tile_$(tag).lib) \
+		$(ECO_FLOW)/views/operand_buffet.lef $(foreach tag,$(VIEW_CORNERS),$(ECO_FLOW)/views/operand_buffet_$(tag).lib) \
+		--out $(ECO_CHECKS)/read_views.txt
+
+# The ECO top against the patched RTL, the tile and the macros compared at their pins
+eco-equiv:
+	$(call prove_equal,operand_buffet,$(ECO_FLOW),$(ECO_CHECKS)/equiv,clk ctrl_clk,fakeram_256x128 buffet_tile,$(ECO_FLOW)/synth/files.f)
+
+# PE PINS
+# The tiles' PE pins at the ECO top, timed one corner a session as for the released top
+.PHONY: eco-pe-report
+eco-pe-report:
+	$(foreach mode,func shift,$(foreach corner,slow fast,FLOW_MODE=$(mode) FLOW_LEVEL=operand_buffet FLOW_BUILD=$(ECO_FLOW) \
+		FLOW_ROOT=$(FLOW_ROOT) FLOW_START=$(ECO_FLOW)/final.odb FLOW_CORNERS="$(corner)" \
+		$(call layout,flow/pe_report.tcl,$(ECO_FLOW)/pe_report_$(mode)_$(corner).log) &&)) true
+	@grep -h "^PE_REPORT\|^PE_WINDOW" $(ECO_FLOW)/pe_report_*.log
+
+# BENCH
+# The patched bench's runs on the patched RTL, and its control reset cases at each clock ratio on
+# the patched and on the released RTL. The released RTL must fail at the ratios 0.5 and 1 and
+# pass at 7.25 and with clk stopped, as worked out in runs/control_flush.rst.
+ECO_BENCH := $(ECO_ROOT)/bench
+ECO_RATIOS := 0.5 1 7.25 stopped
+ECO_RELEASED_FAILS := 0.5 1
+eco_bench_files = $(addprefix $(ECO_SRC)/$(1)/,$(notdir $(ECO_DESIGN_FILES))) \
+	$(filter-out $(addprefix $(ECO_SRC)/,$(ECO_DESIGN_FILES)),$(sort $(wildcard $(ECO_SRC)/sim/*.sv))) \
+	$(ECO_SRC)/tb/operand_buffet_tb.sv
+
+.PHONY: eco-bench
+eco-bench: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_BENCH)
+	@rm -f $(ECO_BENCH)/summary.txt $(ECO_BENCH)/released_summary.txt
+	@printf '%s\n' $(call eco_bench_files,rtl) > $(ECO_BENCH)/files.f
+	@printf '%s\n' $(call eco_bench_files,released_rtl) > $(ECO_BENCH)/files_released.f
+	@$(foreach run,$(BENCH_RUNS),\
+	  $(call bench_run,$(call simulate,$(ECO_BENCH)/files.f,$(BENCH_TOP),$(call bench_args,$(run))),$(ECO_BENCH)/sim_$(run).log,$(run),$(ECO_BENCH)/summary.txt);)
+	@$(foreach ratio,$(ECO_RATIOS),\
+	  $(call bench_run,$(call simulate,$(ECO_BENCH)/files.f,$(BENCH_TOP),+test=ctrl_ratio +ratio=$(ratio) +period_ns=$(BENCH_PERIOD_NS)),$(ECO_BENCH)/sim_ratio_$(ratio).log,ratio_$(ratio),$(ECO_BENCH)/summary.txt);)
+	@$(foreach ratio,$(ECO_RATIOS),\
+	  $(call bench_run,$(call simulate,$(ECO_BENCH)/files_released.f,$(BENCH_TOP),+test=ctrl_ratio +ratio=$(ratio) +period_ns=$(BENCH_PERIOD_NS)),$(ECO_BENCH)/released_ratio_$(ratio).log,released_$(ratio),$(ECO_BENCH)/released_summary.txt);)
+	@grep -h "^BENCH FAIL ctrl ratio" $(ECO_BENCH)/released_ratio_*.log | cut -c1-160 || true
+	@status=0; \
+	if grep -q '^FAIL' $(ECO_BENCH)/summary.txt; then echo "eco-bench: FAIL, the patched RTL fails a run"; status=1; fi; \
+	for ratio in $(ECO_RATIOS); do \
+		verdict=$$(awk -v n=released_$$ratio '$$2 == n { print $$1 }' $(ECO_BENCH)/released_summary.txt); \
+		case " $(ECO_RELEASED_FAILS) " in *" $$ratio "*) expected=FAIL ;; *) expected=PASS ;; esac; \
+		if [ "$$verdict" != "$$expected" ]; then \
+			echo "eco-bench: FAIL, the released RTL gives $$verdict at ratio $$ratio, expected $$expected"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "eco-bench: PASS, the patched RTL passes every run and the released RTL fails at ratios $(ECO_RELEASED_FAILS) only"; fi; \
+	exit $$status

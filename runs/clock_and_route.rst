@@ -3,7 +3,7 @@ Clock trees and routing of both levels
 
 Runs t8 to t12 (tile) and r6 to r13 (top). From t8 and r6 on, the slow and
 the fast corner are both loaded from the clock tree on, and hold is repaired
-at both. Pictures: ``buffet_tile_final.png`` and ``operand_buffet_final.png``.
+at both. Pictures: ``buffet_tile_final.jpg`` and ``operand_buffet_final.jpg``.
 
 Tile
 ----

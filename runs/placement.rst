@@ -2,8 +2,8 @@ Placement of both levels
 ========================
 
 Runs r1 to r5 (top) and t2 to t7 (tile), from the first synthesis at
-``CHILD_DEPTH`` 30. Pictures: ``operand_buffet_place.png``,
-``buffet_tile_place.png`` and ``buffet_tile_congestion.png``.
+``CHILD_DEPTH`` 30. Pictures: ``operand_buffet_place.jpg``,
+``buffet_tile_place.jpg`` and ``buffet_tile_congestion.png``.
 
 Top: r1 at -722 ps
 ------------------

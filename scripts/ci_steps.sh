@@ -40,11 +40,14 @@ tile_function() {
 }
 
 small_checks() {
+  step small eco-sources make eco-sources
   step small lock signoff lock
   step small model-tests python3 -m pytest -q -p no:cacheprovider tests/test_model.py
   step small reset-xcheck make reset-xcheck
   step small reset-xcheck-demo make reset-xcheck-demo
   step small bench-depth12 signoff run signoff/operand_buffet_depth12.toml --only lock,design,bench -j 2 --out build/signoff/ci_depth12
+  step small eco-bench make eco-bench
+  step small design-bench-eco signoff run signoff/operand_buffet_eco.toml --only lock,design,bench -j 2 --out build/signoff/ci_eco
 }
 
 layout() {
@@ -54,6 +57,8 @@ layout() {
   step layout scan-shift make scan-shift
   step layout scan-shift-demo make scan-shift-demo
   step layout equiv make equiv
+  step layout eco-flow make eco-flow
+  step layout eco-equiv make eco-equiv
   step layout early-tile signoff run signoff/buffet_tile.toml --early build/flow/buffet_tile/place.def -j 2 --out build/signoff/ci_early_tile
   step layout early-top signoff run signoff/operand_buffet.toml --early build/flow/operand_buffet/place.def -j 2 --out build/signoff/ci_early_top
 }

@@ -10,16 +10,16 @@ def = "$flow/operand_buffet_eco/final.def"
 gds = "$flow/operand_buffet_eco/final.gds"
 
 # FROZEN
-# The released top after its repair stage. The change adds six flops and eight gates in the
+# The released top after its repair stage. The change adds seven flops and eleven gates in the
 # control port, rewires the request register's input and two scan hops, and routes the nets
 # whose pins changed again.
 [frozen]
 start = "$flow/operand_buffet/eco.def"         # the database as DEF, which sign-off reads
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ctrl_port.flush_req$_DFFE_PP_", "u_ctrl_port.u_flush_ack_sync.first_stage$_DFF_P_",
+except = ["u_ctrl_port.flush_drain$_DFFE_PP_", "u_ctrl_port.flush_req$_DFFE_PP_", "u_ctrl_port.u_flush_ack_sync.first_stage$_DFF_P_",
           "u_ctrl_port.u_flush_ack_sync.q$_DFF_P_", "u_ctrl_port.u_flush_sync.first_stage$_DFF_P_",
           "u_ctrl_port.u_flush_sync.q$_DFF_P_", "u_ctrl_port.flush_ack$_DFF_P_"]
-reason = "the six new flops are new sinks of the two clock trees, three on ctrl_clk and three on clk, since the flush needs a synchronizer on each side; netlist and logic change with the function; base_layers and layers change where the new cells and the rewired nets are routed"
+reason = "the seven new flops are new sinks of the two clock trees, four on ctrl_clk and three on clk, since the flush needs a synchronizer on each side; netlist and logic change with the function; base_layers and layers change where the new cells and the rewired nets are routed"
 
 # MODES
 [[mode]]
@@ -110,3 +110,7 @@ fails = "bench"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+[[fault]]
+patch = "tests/faults/flush_skipped.patch"
+fails = "bench"
