@@ -101,6 +101,7 @@ check-demo: $(CHECKS_ROOT)/flat_timing_SS.rpt $(CHECKS_ROOT)/flat_timing_FF.rpt
 		--slow $(CHECKS_ROOT)/flat_timing_SS.rpt --fast $(DEMO_ROOT)/flat_timing_FF_noref.rpt \
 		--json $(DEMO_ROOT)/flat_timing_noref.json) \
 	$(call expect_fail,drc-seeds,demo_level seed 1: drc FAIL,$(PYTHON) scripts/drc_seeds.py $(DEMO_ROOT)/drc_demo_s1) \
+	$(call expect_fail,record-rows,record rows of demo_level,$(PYTHON) scripts/record_rows.py buffet_tile demo_level) \
 	$(call expect_fail,read-views,fill_valid,$(PYTHON) scripts/read_views.py \
 		$(FLOW_ROOT)/buffet_tile/views/buffet_tile.lef $(DEMO_ROOT)/buffet_tile_SS.lib) \
 	if [ $$status -eq 0 ]; then echo "check-demo: PASS, every check failed on its bad input"; \

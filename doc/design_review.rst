@@ -216,7 +216,7 @@ the first form of the change and fixed before layout.
      - ``ctrl_reset`` and ``ctrl_ratio`` at 0.5 and 1 (8 cases fail on the
        released RTL, ``make eco-bench``); fault ``flush_skipped``
    * - E1
-     - Resets 1 to 8 ``ctrl_clk`` cycles apart at ratio 0.5 or below, in the
+     - Two or three resets in quick succession at ratio 0.5 or below, in the
        first form of the flush. A second reset while ``flush_req`` is low but
        the last acknowledge is still seen raised ``flush_req`` for one edge.
        The ``clk`` side sampled that pulse after the next request R1 had been
@@ -228,7 +228,9 @@ the first form of the change and fixed before layout.
        seen low and only then raises ``flush_req``, so every flush is one
        whole four-phase cycle and each acknowledge answers a flush raised
        after the request fell.
-     - the close-reset cases of ``ctrl_ratio`` and ``ctrl_reset``; fault
+     - the close-reset cases of ``ctrl_ratio`` and ``ctrl_reset`` (resets 10
+       to 14 and then 6 to 9 ``ctrl_clk`` cycles apart at ``clk`` 10 and
+       17.3 ns, the spacings at which fixed edges reach the fault); fault
        ``flush_no_drain``; the port-alone runs with the random synchronizer
        model (3 of 6 seeds failed before the fix, none after)
    * - E2

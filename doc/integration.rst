@@ -253,9 +253,8 @@ both levels at         3% a rail    2.424% VDD, 2.613% VSS    ``scripts/ir_sum.p
 The top's worst points are at (111.1, 182.8) um on VDD and (111.0, 182.5) um
 on VSS, in the spine. The power behind these figures is 12.31 mW for a tile
 and 191.98 mW for the block, of which 156.44 mW is counted for the macros
-(the eight SRAMs at 4.17 to 4.31 mW each from their placeholder Liberty
-view, an estimate, and the eight tiles); see the run record Static IR drop at
-peak power.
+(the eight SRAMs at 4.17 to 4.31 mW each, and the eight tiles); see the run
+record Static IR drop at peak power.
 
 Views
 -----
@@ -292,9 +291,10 @@ Estimates and unchecked items
 * The SRAM macro has a typical timing view only. The constraints derate its
   cell delays by 10% early and late at every corner, so every path through a
   macro, and the SS and FF views of the top, rest on that estimate.
-* The SRAM macro's power comes from its placeholder Liberty view (about
-  4.2 mW each at the workload, against the plan's 3 mW), so the top's power
-  and IR drop are estimates.
+* Sign-off counts each SRAM at its placeholder Liberty view's power (about
+  1.2 mW at the workload) plus the specification's 3 mW, so each counts about
+  1.2 mW too much. The top's power and IR drop are pessimistic by about
+  9.6 mW of 192 mW, and are estimates.
 * DRC ran on a sample of windows, 36 of the tile's 77 and 252 of the top's
   1,260 in each run, with three further draws a level on the release
   layouts (run record DRC coverage). Markers in rules that stock blocks

@@ -29,7 +29,7 @@
      end
    end
  
-@@ -1344,7 +1355,384 @@
+@@ -1344,7 +1355,630 @@
      end_run("core_reset");
    endtask
  
@@ -385,9 +385,254 @@
 +    end
 +  endtask
 +
++  // ===========================================================================
++  // CLOSE CONTROL RESETS
++  // ===========================================================================
++
++  // Two or three control resets a few ctrl_clk cycles apart with clk slower
++  // than ctrl_clk, the pin low across one rising edge each time and the port
++  // idle before the first. The master raises an access 1.5 cycles after each
++  // reset edge and drops it half a cycle after the next one, so only the last
++  // access can complete. The first access clears march_refused (ERROR 5
++  // before it) or reads CONFIG, a middle access reads MODE, and the last
++  // reads CONFIG or starts a March.
++  //
++  // The failing placements put the second reset after the first flush request
++  // has fallen but while its acknowledge is still up, on a clk edge of its own,
++  // and the third 6 to 9 cycles later. A port that raises its flush request
++  // straight from the reset then takes the middle access between the two
++  // acknowledges and loses the third flush, so the last access is performed
++  // twice or acknowledged with the middle access's result. At clk 10 ns the
++  // second reset needs 10 cycles to be seen on its own (14 at 17.3 ns). Closer
++  // resets merge into one flush and are kept as cases that must pass anyway.
++
++  localparam int RATIO_CLOSE = 4;             // resets a few ctrl_clk cycles apart
++  localparam int CLOSE_CASES = 7;
++
++  // Earliest acknowledge of an access accepted at a ctrl_clk edge: the request
++  // crosses in two clk edges and is served at the third, and the acknowledge
++  // crosses back in two ctrl_clk edges and is taken at the third
++  function automatic real close_ack_earliest(real accept, real clk_edge, real tk, real ctrl_edge, real tc);
++    real served;
++    served = clk_edge + tk * ($floor((accept - clk_edge) / tk) + 3.0);
++    return ctrl_edge + tc * ($floor((served - ctrl_edge) / tc) + 3.0);
++  endfunction
++
++  // clk period, clk rising edge after the first reset's edge (ns), then the
++  // ctrl_clk cycles to the second and to the third reset (0 for none)
++  task automatic close_case(real tk, real phase, int second, int third, logic march);
++    string what;
++    string problems;
++    string outcome;
++    string times;
++    int resets;
++    int current;
++    int waited;
++    int polls;
++    real tc;
++    real edges [3];
++    real earliest [3];
++    real acked_at [3];
++    logic acked_here;
++    logic low_broken;
++    logic write [3];
++    logic [5:0] address [3];
++    logic [31:0] wdata [3];
++    logic [31:0] expected [3];
++    logic [31:0] acked_data [3];
++    logic [31:0] data;
++    logic [31:0] error_value;
++    logic [31:0] mode;
++    logic [31:0] config_value;
++
++    resets = (third > 0) ? 3 : 2;
++    what = $sformatf("ctrl close, clk %0.1f ns rising %0.2f ns after the first reset edge, resets %0d%s %s, %s last",
++                     tk, phase, second, (resets == 3) ? $sformatf(" and %0d", third) : "", "ctrl_clk cycles apart",
++                     march ? "March start" : "CONFIG read");
++    tc = ctrl_period;
++    if (watchdog_cycles < cycle + RATIO_CASE_CYCLES) watchdog_cycles = cycle + RATIO_CASE_CYCLES;
++    config_value = {16'd0, 8'(PE_CREDITS), 8'(depth)};
++    problems = "";
++    outcome = "";
++    if (!march) ratio_error_preset($sformatf("%s: ERROR preset", what));
++    clk_period = tk;
++    wait_cycles(3);
++
++    // ACCESSES
++    for (int i = 0; i < resets; i++) begin
++      if (i == resets - 1) begin
++        write[i] = march;
++        address[i] = march ? REG_MARCH : REG_CONFIG;
++        wdata[i] = 32'h1;
++        expected[i] = config_value;
++      end else if (i == 0) begin
++        write[i] = !march;
++        address[i] = march ? REG_CONFIG : REG_ERROR;
++        wdata[i] = march ? 32'h0 : 32'h4;
++        expected[i] = config_value;
++      end else begin
++        write[i] = 1'b0;
++        address[i] = REG_MODE;
++        wdata[i] = 32'h0;
++        expected[i] = 32'h0;
++      end
++      acked_at[i] = 0.0;
++      acked_data[i] = '0;
++    end
++
++    // PLAN
++    // The clk edges keep their phase to the first reset edge, so every
++    // earliest acknowledge can be worked out from it.
++    @(negedge ctrl_clk);
++    edges[0] = $realtime + 12.5 * tc;
++    edges[1] = edges[0] + second * tc;
++    edges[2] = edges[1] + third * tc;
++    for (int i = 0; i < resets; i++) begin
++      earliest[i] = close_ack_earliest(edges[i] + 4.0 * tc, edges[0] + phase, tk, edges[0], tc);
++    end
++    @(posedge clk);
++    clk_rise_at = edges[0] + phase - tk * $floor((edges[0] + phase - $realtime - tk) / tk);
++
++    low_broken = 1'b0;
++    fork
++      // The master
++      begin
++        for (int i = 0; i < resets; i++) begin
++          wait_until(edges[i] + 1.5 * tc);
++          ctrl_we = write[i];
++          ctrl_addr = address[i];
++          ctrl_wdata = wdata[i];
++          ctrl_req = 1'b1;
++          if (i < resets - 1) begin
++            wait_until(edges[i + 1] + 0.5 * tc);
++            ctrl_req = 1'b0;
++          end
++        end
++      end
++
++      // Reset pin, low across one rising edge of ctrl_clk each time
++      begin
++        for (int i = 0; i < resets; i++) begin
++          wait_until(edges[i] - 0.6);
++          ctrl_rst_n = 1'b0;
++          wait_until(edges[i] + 1.1);
++          ctrl_rst_n = 1'b1;
++        end
++      end
++
++      // ctrl_ack and ctrl_rdata low from each reset until an acknowledge, up to that of the last access
++      begin
++        wait_until(edges[0] + 2.5 * tc);
++        current = 0;
++        acked_here = 1'b0;
++        waited = 0;
++        forever begin
++          if (current < resets - 1 && $realtime > edges[current + 1] + 2.0 * tc) begin
++            current++;
++            acked_here = 1'b0;
++          end
++          if (ctrl_ack === 1'b1 && !acked_here) begin
++            acked_here = 1'b1;
++            acked_at[current] = $realtime - 0.5 * tc;
++            acked_data[current] = ctrl_rdata;
++            if (current == resets - 1) break;
++          end else if (ctrl_ack !== 1'b1 && (ctrl_ack !== 1'b0 || (!acked_here && ctrl_rdata !== '0))) begin
++            low_broken = 1'b1;
++          end
++          if (waited > CTRL_TIMEOUT) fatal($sformatf("%s: the last access never acknowledged", what));
++          @(negedge ctrl_clk);
++          waited++;
++        end
++      end
++    join
++    ctrl_release();
++    wait_cycles(10);
++
++    // HANDSHAKE
++    if (low_broken) problems = {problems, "; ctrl_ack or ctrl_rdata not low from a reset to the next acknowledge"};
++    for (int i = 0; i < resets; i++) begin
++      if (acked_at[i] > 0.0 && acked_at[i] < earliest[i] - 0.01) begin
++        problems = {problems, $sformatf("; access %0d acknowledged at %0.3f ns, %s (%0.3f ns)", i + 1, acked_at[i],
++                                        "before its request could be served and the acknowledge return", earliest[i])};
++      end
++      if (acked_at[i] > 0.0 && !write[i] && acked_data[i] !== expected[i]) begin
++        problems = {problems, $sformatf("; access %0d read %h, expected %h", i + 1, acked_data[i], expected[i])};
++      end
++    end
++
++    // REGISTERS
++    if (march) begin
++      reg_read(REG_STATUS, data);
++      if (data[1] !== 1'b1) begin
++        problems = {problems, $sformatf("; STATUS %h after the last access, no March started: it was not served", data)};
++      end else begin
++        wait_cycles(RATIO_MARCH_CYCLES);
++        polls = 0;
++        do begin
++          reg_read(REG_STATUS, data);
++          polls++;
++          if (data[1] === 1'b1) wait_cycles(50);
++        end while (data[1] === 1'b1 && polls < 60);
++        if (data[3:0] !== 4'b1101 || data[26:16] !== '0) begin
++          problems = {problems, $sformatf("; STATUS %h after the March, expected it done and passed", data)};
++        end else begin
++          outcome = "one March";
++        end
++      end
++      reg_read(REG_ERROR, error_value);
++      if (error_value !== 32'h0) begin
++        problems = {problems, $sformatf("; ERROR %h, expected 0 (a second start sets march_refused)", error_value)};
++      end
++    end else begin
++      reg_read(REG_ERROR, error_value);
++      if (error_value === 32'h1) outcome = "first access performed";
++      else if (error_value === 32'h5 && acked_at[0] == 0.0) outcome = "first access dropped";
++      else begin
++        problems = {problems, $sformatf("; ERROR %h, expected 00000005 (first access dropped) or 00000001 (performed)",
++                                        error_value)};
++      end
++    end
++    reg_read(REG_MODE, mode);
++    if (mode !== 32'h0) problems = {problems, $sformatf("; MODE %h, expected 0", mode)};
++
++    times = $sformatf("%0.3f", edges[0]);
++    for (int i = 1; i < resets; i++) times = {times, $sformatf("%s%0.3f", (i == resets - 1) ? " and " : ", ", edges[i])};
++    $display("%s: reset edges %s ns, %s", what, times,
++             $sformatf("last access acknowledged %0.3f ns, earliest %0.3f ns, data %h%s%s", acked_at[resets - 1],
++                       earliest[resets - 1], acked_data[resets - 1], (outcome == "") ? "" : ", ", outcome));
++    if (problems != "") fail({what, ": ", problems.substr(2, problems.len() - 1)});
++
++    // Known state for the next case
++    if (mode !== 32'h0) reg_write(REG_MODE, 32'h0);
++    err_sure = error_value[3:0];
++    err_possible = error_value[3:0];
++    error_clear(4'b1111);
++  endtask
++
++  task automatic close_set();
++    real periods [CLOSE_CASES];
++    real phases [CLOSE_CASES];
++    int seconds [CLOSE_CASES];
++    int thirds [CLOSE_CASES];
++
++    // Two placements that must pass with any flush, then the failing ones at both clk phases and at 17.3 ns
++    periods = '{10.0, 10.0, 10.0, 10.0, 10.0, 17.3, 17.3};
++    phases = '{2.0, 2.0, 2.0, 2.0, 7.0, 12.45, 11.45};
++    seconds = '{4, 2, 10, 12, 11, 14, 14};
++    thirds = '{0, 6, 7, 6, 7, 9, 9};
++    ctrl_period = 5.0;
++    $display("ctrl ratio close: clk 10 ns or 17.3 ns, ctrl_clk %0.2f ns, control resets 2 to 14 ctrl_clk cycles apart",
++             ctrl_period);
++    for (int i = 0; i < CLOSE_CASES; i++) begin
++      close_case(periods[i], phases[i], seconds[i], thirds[i], 1'b0);
++      close_case(periods[i], phases[i], seconds[i], thirds[i], 1'b1);
++    end
++  endtask
++
 +  // Control resets at the ratios set in ratios (bit 0 for 0.5, 1 for 1, 2 for
-+  // 7.25, 3 for clk stopped) with the core quiet, then the run's clocks again
-+  task automatic ctrl_ratio_sets(logic [3:0] ratios);
++  // 7.25, 3 for clk stopped, 4 for close resets) with the core quiet, then the
++  // run's clocks again
++  task automatic ctrl_ratio_sets(logic [4:0] ratios);
 +    real clk_run;
 +    real ctrl_run;
 +    clk_run = clk_period;
@@ -402,6 +647,7 @@
 +    for (int ratio = 0; ratio < 4; ratio++) begin
 +      if (ratios[ratio]) ratio_set(ratio);
 +    end
++    if (ratios[RATIO_CLOSE]) close_set();
 +    clk_period = clk_run;
 +    ctrl_period = ctrl_run;
 +    wait_cycles(3);
@@ -411,29 +657,30 @@
 +  endtask
 +
 +  // Control reset alone, at each phase of an access, with traffic running, then
-+  // at each cycle of the crossing at four clock ratios
++  // at each cycle of the crossing at four clock ratios and close together
    task automatic run_ctrl_reset();
      logic [31:0] data;
      int unsigned fills_before;
-@@ -1413,9 +1801,30 @@
+@@ -1413,9 +2047,31 @@
      reg_write(REG_MODE, 32'h1);
      gbuf_set(1'b1, MASK_RANDOM, 0, 1, 400);
      wait_cycles(500);
-+    ctrl_ratio_sets(4'b1111);
++    ctrl_ratio_sets(5'b11111);
      end_run("ctrl_reset");
    endtask
  
-+  // Control resets at clock ratios alone: +ratio=0.5, 1, 7.25 or stopped, all four by default
++  // Control resets at clock ratios alone: +ratio=0.5, 1, 7.25, stopped or close, all five by default
 +  task automatic run_ctrl_ratio();
 +    string which;
-+    logic [3:0] ratios;
++    logic [4:0] ratios;
 +    if (!$value$plusargs("ratio=%s", which)) which = "all";
 +    case (which)
-+      "0.5": ratios = 4'b0001;
-+      "1": ratios = 4'b0010;
-+      "7.25": ratios = 4'b0100;
-+      "stopped": ratios = 4'b1000;
-+      "all": ratios = 4'b1111;
++      "0.5": ratios = 5'b00001;
++      "1": ratios = 5'b00010;
++      "7.25": ratios = 5'b00100;
++      "stopped": ratios = 5'b01000;
++      "close": ratios = 5'b10000;
++      "all": ratios = 5'b11111;
 +      default: begin
 +        fatal($sformatf("unknown ratio %s", which));
 +        return;
@@ -446,7 +693,7 @@
    // Core reset at each phase of a control access
    task automatic run_ctrl_core_reset();
      logic [31:0] data;
-@@ -1893,6 +2302,7 @@
+@@ -1893,6 +2549,7 @@
        "unicast_window": run_unicast_window();
        "core_reset": run_core_reset();
        "ctrl_reset": run_ctrl_reset();

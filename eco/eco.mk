@@ -195,10 +195,11 @@ eco-pe-report:
 # BENCH
 # The patched bench's runs on the patched RTL, and its control reset cases at each clock ratio on
 # the patched and on the released RTL. The released RTL must fail at the ratios 0.5 and 1 and
-# pass at 7.25 and with clk stopped, as worked out in runs/control_flush.rst.
+# pass at 7.25 and with clk stopped, as worked out in runs/control_flush.rst. The close set
+# (resets in quick succession) fails on it too.
 ECO_BENCH := $(ECO_ROOT)/bench
-ECO_RATIOS := 0.5 1 7.25 stopped
-ECO_RELEASED_FAILS := 0.5 1
+ECO_RATIOS := 0.5 1 7.25 stopped close
+ECO_RELEASED_FAILS := 0.5 1 close
 eco_bench_files = $(addprefix $(ECO_SRC)/$(1)/,$(notdir $(ECO_DESIGN_FILES))) \
 	$(filter-out $(addprefix $(ECO_SRC)/,$(ECO_DESIGN_FILES)),$(sort $(wildcard $(ECO_SRC)/sim/*.sv))) \
 	$(ECO_SRC)/tb/operand_buffet_tb.sv

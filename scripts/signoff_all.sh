@@ -10,6 +10,12 @@ mkdir -p "$log_dir"
 passed=0
 failed=0
 
+# The result of a command that ran in the background, for step
+finished() {
+  cat "$1"
+  return "$2"
+}
+
 step() {
   local name=$1
   shift
@@ -27,9 +33,25 @@ step() {
 # SIGNOFF_RECORD=1 writes both levels' figures to runs/signoff.csv
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then record=(--record); fi
+# The tile first, since both tops' levels check reads its run, then the two tops side by side.
+# The ECO top starts ten minutes later, so the two runs do not write runs/signoff.csv at once.
 step signoff-tile signoff run signoff/buffet_tile.toml -j 8 "${record[@]}"
-step signoff-top signoff run signoff/operand_buffet.toml -j 8 "${record[@]}"
-step signoff-eco signoff run signoff/operand_buffet_eco.toml -j 8 "${record[@]}"
+signoff run signoff/operand_buffet.toml -j 7 "${record[@]}" > "$log_dir/signoff-top.out" 2>&1 &
+top_job=$!
+sleep "${SIGNOFF_STAGGER:-600}"
+signoff run signoff/operand_buffet_eco.toml -j 7 "${record[@]}" > "$log_dir/signoff-eco.out" 2>&1 &
+eco_job=$!
+wait $top_job
+top_status=$?
+wait $eco_job
+eco_status=$?
+step signoff-top finished "$log_dir/signoff-top.out" $top_status
+step signoff-eco finished "$log_dir/signoff-eco.out" $eco_status
+
+# Every configuration's row is in the record
+if [ ${#record[@]} -gt 0 ]; then
+  step record-rows python3 scripts/record_rows.py buffet_tile operand_buffet operand_buffet_eco
+fi
 
 # OWN CHECKS
 step flat-timing make flat-timing

@@ -21,6 +21,31 @@ except = ["u_ctrl_port.flush_drain$_DFFE_PP_", "u_ctrl_port.flush_req$_DFFE_PP_"
           "u_ctrl_port.u_flush_sync.q$_DFF_P_", "u_ctrl_port.flush_ack$_DFF_P_"]
 reason = "the seven new flops are new sinks of the two clock trees, four on ctrl_clk and three on clk, since the flush needs a synchronizer on each side; netlist and logic change with the function; base_layers and layers change where the new cells and the rewired nets are routed"
 
+# GOALS OF THE CHANGE
+# The change itself adds 18 cells (seven flops, eleven gates) and routes 27 nets again. The
+# released repair stage then pads hold where the rerouted nets moved it: 27 buffers, 8 resized
+# cells and 87 more nets on the first layout of the change. The bounds allow that again with a
+# margin, and no released cell may move or go.
+[[goal]]
+figure = "cells_added"
+max = 50
+
+[[goal]]
+figure = "cells_resized"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
+
 # MODES
 [[mode]]
 name = "func"
@@ -113,4 +138,8 @@ to_ns = "window_end_ns"
 
 [[fault]]
 patch = "tests/faults/flush_skipped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_no_drain.patch"
 fails = "bench"
