@@ -30,10 +30,12 @@ level              power        of which
                                 rest; the top's own cells 35.5 mW
 =================  ===========  ===============================================
 
-The SRAMs' figures come from the ``fakeram_256x128`` Liberty view, which is
-a generated placeholder, so they and every figure below that rests on them
-are **estimates**. The plan took 3 mW a macro; the view gives about 4.2 mW
-at this workload.
+Sign-off counts each SRAM at what its ``fakeram_256x128`` Liberty view gives
+(about 1.2 mW at this workload) plus the 3 mW that the limits add to every
+instance (``power.macro_mw``, the specification's estimate of a macro). Each
+SRAM thus counts about 1.2 mW more than the specification's 3 mW, so the
+top's power and IR drop are pessimistic by about 9.6 mW of 192 mW. The view
+is a generated placeholder, so these figures are **estimates**.
 
 Drop at peak and at 1.25 times peak
 -----------------------------------

@@ -11,7 +11,7 @@ clocking, power), `interface.rst` (ports, registers, concurrent requests,
 resets), `design_review.rst` (review findings and the test of each) and
 `integration.rst` (the block as chip integration sees it).
 
-![Routed top level](runs/operand_buffet_final.png)
+![Routed top level](runs/operand_buffet_final.jpg)
 
 **Both levels are signed off: release 1.0.** One `make signoff` from a clean
 checkout of commit `dad34a6` (tile run t17, top run r22) gives SIGNOFF PASS at
