@@ -10,10 +10,15 @@ chains and a supply grid that ends on M9 under a bump array. Ports, registers
 and their behaviour are specified in the interface document (Interface), and
 the structure and budgets in the plan (Operand buffet hierarchy).
 
-Both levels are signed off. In one ``make signoff`` from a clean checkout
-of ``dad34a6`` (tile run t17, top run r22) the tile and the top give SIGNOFF
-PASS, and the release runs of release 1.0 are recorded in the run record
-Release 1.0.
+Release 1.1 is handed off: the top with the control reset flush, made as a
+functional ECO on release 1.0's routed top (sign-off configuration
+``operand_buffet_eco``, views from ``make eco-handoff`` in
+``build/handoff_eco/``), and release 1.0's tile (``build/handoff/``). Ports,
+pins, pin order, outline and every released cell's place are those of
+release 1.0, as sign-off's frozen check shows, so a chip floorplan made for
+release 1.0 takes release 1.1 unchanged. The run records are Functional ECO:
+control reset flush and Release 1.1; release 1.0 is recorded in the run
+record Release 1.0.
 
 Outline and pins
 ----------------
@@ -81,8 +86,9 @@ tile latency and skew          --            231.6 ps, 46.5 ps  the tile's sign-
 
 ``ctrl_clk`` (200 MHz, asynchronous to ``clk``) enters on the west edge at
 y = 240.924 um. It clocks only the control side of the control port and the
-control reset synchronizer, whose flip-flops form scan chain 83. No insertion
-figure of ``ctrl_clk`` is recorded.
+control reset synchronizer, whose flip-flops form scan chain 83. Flat timing
+of the release 1.1 top gives its insertion as 106.5 ps at SS and 61.6 ps at
+FF over its 54 registers (``make eco-flat-timing``).
 
 Every port budget below counts from the mean arrival of its clock at the
 block's own registers, not from the clock pin. The constraints find that
@@ -259,6 +265,8 @@ record Static IR drop at peak power.
 Views
 -----
 
+``make eco-handoff`` writes the ECO top's views of release 1.1 to
+``build/handoff_eco/``, in the same set and from the same scripts as below.
 ``make handoff`` writes the views of both levels to ``build/handoff/``, each
 file named after its level.
 
