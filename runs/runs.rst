@@ -66,6 +66,9 @@ r20       operand_buffet  final          +0.9    0         +9.4    0         0  
 t17       buffet_tile     final          +0.2    0         +4.1    0         0          5,133 um2
 r21       operand_buffet  final          +2.9    0         +7.1    0         0          78,677 um2
 r22       operand_buffet  final          +3.2    0         +8.8    0         0          78,649 um2
+e1        operand_buffet  control flush  +3.2    0         +8.8    --        0          78,652 um2
+e1        operand_buffet  eco            +3.2    0         +8.8    --        0          78,654 um2
+e1        operand_buffet  final          +3.2    0         +8.8    --        0          78,654 um2
 ========  ==============  =============  ======  ========  ======  ========  =========  ===========
 
 The top's area includes the eight macros and the eight tiles. Records of the
@@ -83,3 +86,8 @@ the unchanged tile t17; ``pe_window.rst`` has the runs tried on the way.
 ``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of ``dad34a6`` rebuilt
 t17 and r22 and signed both off (setup +13.1 and +2.3 ps, hold +2.3 and
 +2.3 ps in sign-off; ``signoff_release.rst``).
+
+e1 is the functional ECO of release 1.1 (``control_flush.rst``): the control
+reset flush made in place on r22's database after its ECO stage, then r22's
+ECO and final stages on it, in ``build/flow/operand_buffet_eco/``. The
+release 1.1 checkout rebuilt t17, r22 and e1 with the same DEF, bit for bit.
