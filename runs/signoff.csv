@@ -45,3 +45,26 @@ operand_buffet,setup_slack_ns,0.002271
 operand_buffet,synth_cells,30798
 operand_buffet,timed_endpoints,72889
 operand_buffet,wire_length_um,828147
+operand_buffet_eco,bench_child_read_latency_cycles,2
+operand_buffet_eco,bench_child_reads_per_cycle,32
+operand_buffet_eco,bench_cycles,8415
+operand_buffet_eco,bench_drain_stall_fills_per_cycle,1
+operand_buffet_eco,bench_drains_per_cycle,1
+operand_buffet_eco,bench_fills_per_cycle,1
+operand_buffet_eco,bench_parent_to_child_cycles,4
+operand_buffet_eco,bench_shrink_to_free_cycles,8
+operand_buffet_eco,bench_window_end_ns,1729.14
+operand_buffet_eco,bench_window_start_ns,349.14
+operand_buffet_eco,cell_area_um2,8301.95
+operand_buffet_eco,core_area_um2,122463
+operand_buffet_eco,die_area_um2,122489
+operand_buffet_eco,excepted_endpoints,25844
+operand_buffet_eco,exceptions,18
+operand_buffet_eco,hold_slack_ns,0.002435
+operand_buffet_eco,max_delays_ns,15.6896
+operand_buffet_eco,period_ns,0.6896
+operand_buffet_eco,power_mw,191.993
+operand_buffet_eco,setup_slack_ns,0.002272
+operand_buffet_eco,synth_cells,30970
+operand_buffet_eco,timed_endpoints,72924
+operand_buffet_eco,wire_length_um,828288
