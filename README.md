@@ -13,46 +13,65 @@ resets), `design_review.rst` (review findings and the test of each) and
 
 ![Routed top level](runs/operand_buffet_final.jpg)
 
-**Both levels are signed off: release 1.0.** One `make signoff` from a clean
-checkout of commit `dad34a6` (tile run t17, top run r22) gives SIGNOFF PASS at
-`buffet_tile` (26 checks) and at `operand_buffet` (29 checks, `levels` among
-them), and all eleven of the project's own checks pass
-(`runs/signoff_release.rst`). Release 1.0 is commit `965be64`, which holds
-those layouts' inputs unchanged and their record in `runs/signoff.csv`; its
-`signoff run --release` runs give SIGNOFF PASS at the tile (28 checks) and at
-the top (31 checks, with `lock`, `levels` and `record` compared), on the
-project's own build of the same layouts. A first release run of the top, on
-the clean checkout's folder, failed `levels` and `record` and is recorded
-there too. The RTL is frozen at
-commit `0b0254f`.
+**Release 1.1 is the hand-off: commit `9115006`.** It is release 1.0 with
+one functional ECO: the control port keeps its reset rules at any ratio of
+`clk` to `ctrl_clk` and with `clk` stopped (a flush with the `clk` side after
+every control reset, `runs/control_flush.rst`). The change is made in place
+on release 1.0's routed top by `flow/control_flush.tcl`; the tile is
+unchanged. The hand-off is the sign-off configuration `operand_buffet_eco`
+(views from `make eco-handoff` in `build/handoff_eco/`) with the tile of
+`buffet_tile` (`build/handoff/`). One `make signoff` from a clean checkout of
+commit `a0989f1`, with the locked limits beside it, gives SIGNOFF PASS at
+`buffet_tile` (27 checks), at the release 1.0 top `operand_buffet`
+(30 checks) and at the ECO top `operand_buffet_eco` (31 checks,
+with its frozen table and the goals of the change), and all 22 steps pass,
+the project's own checks on both tops among them
+(`runs/signoff_release_1_1.rst`). In the same checkout, at `9115006`,
+`signoff run --release` gives SIGNOFF PASS at all three (28, 31 and 32
+checks, with `lock`, `levels`, `record`, `frozen` and `faults` compared).
+CI (`.ci/run`, empty `HOME`) passes 23 of 23 steps on `0b9a4f2`.
+
+**Release 1.0** is commit `965be64` (layouts of `dad34a6`, tile run t17, top
+run r22; `runs/signoff_release.rst`). Its RTL, bench and flow scripts are
+frozen: the ECO's RTL and bench changes are patches in `eco/` that make
+applies to copies, and `make` still rebuilds release 1.0's databases of both
+levels, which the ECO starts from. The RTL is frozen at commit `0b0254f`.
 
 ## Targets and results
 
-Every figure below comes from that `make signoff` run on the layouts of
-`dad34a6`: the flow's reports, the sign-off runs of both levels (reports in
-`runs/reports/release_signoff.txt`), `make flat-timing`, `make check-targets`
-and `scripts/ir_sum.py` on the two sign-off runs. Bench figures come from the
-workload run of the top's sign-off bench check. Figures that rest on the
-macro's typical-only timing view or its placeholder power are estimates.
+Every figure below comes from the `make signoff` run of release 1.1 on a
+clean checkout of `a0989f1`: the flow's reports, the sign-off runs of the
+tile and of the ECO top (reports in `runs/reports/release_1_1_signoff.txt`),
+`make eco-flat-timing`, `make eco-check-targets` and `make eco-ir-sum`.
+Bench figures come from the workload run of the ECO top's sign-off bench
+check. Figures that rest on the macro's typical-only timing view or its
+placeholder power are estimates. Release 1.0's top gives the same figures
+within 0.25 ps and 0.02 mW (`runs/control_flush.rst`).
 
-| target | limit | tile | top or block | source |
+| target | limit | tile | top (ECO top of release 1.1) | source |
 |---|---|---|---|---|
-| setup at SS, 689.6 ps, 5% OCV | slack >= 0 | +0.2 ps flow; +13.1 ps sign-off | +3.2 ps flow; +2.3 ps sign-off; +3.17 ps flat | flow, sign-off, `make flat-timing` |
-| hold at SS and FF | slack >= 0 | +27.3 / +4.1 ps flow; +2.3 ps sign-off | +38.5 / +8.8 ps flow; +2.3 ps sign-off; +26.6 / +2.51 ps flat | flow, sign-off, `make flat-timing` |
-| clock insertion | <= 650 ps | 231.6 ps sign-off | 569.6 ps SS, 377.7 ps FF flat | sign-off, `make flat-timing` |
-| clock skew | 60 ps tile, 120 ps block | 51.5 ps flat | 67.7 ps SS, 75.3 ps FF flat | `make flat-timing` |
-| SLVT share of cells | <= 35% | 0% | 0% | `make check-targets` |
-| tile utilization | 62% | 62% placed | | `make check-targets` |
-| channels between tiles | <= 12 um | | 10.008 to 10.044 um | `make check-targets` |
+| setup at SS, 689.6 ps, 5% OCV | slack >= 0 | +0.2 ps flow; +13.1 ps sign-off | +3.2 ps flow; +2.3 ps sign-off; +2.92 ps flat | flow, sign-off, flat timing |
+| hold at SS and FF | slack >= 0 | +27.3 / +4.1 ps flow; +2.3 ps sign-off | +38.5 / +8.8 ps flow; +2.4 ps sign-off; +26.6 / +2.51 ps flat | flow, sign-off, flat timing |
+| clock insertion | <= 650 ps | 231.6 ps sign-off | 569.6 ps SS, 377.7 ps FF flat | sign-off, flat timing |
+| clock skew | 60 ps tile, 120 ps block | 51.5 ps flat | 67.7 ps SS, 75.3 ps FF flat | flat timing |
+| SLVT share of cells | <= 35% | 0% | 0% | targets |
+| tile utilization | 62% | 62% placed | | targets |
+| channels between tiles | <= 12 um | | 10.008 to 10.044 um | targets |
 | static IR drop at peak (share of 2.4%) | tile 0.5%, top 1.9% | 0.267% VDD, 0.262% VSS | 1.672% VDD, 1.829% VSS | sign-off ir |
-| IR drop of both levels at 1.25 x peak | <= 3% a rail | | 2.424% VDD, 2.613% VSS | `scripts/ir_sum.py` |
-| power at the workload | | 12.31 mW | 191.98 mW, of it 156.44 mW for the macros (SRAMs about 4.2 mW each, estimate) | sign-off power |
+| IR drop of both levels at 1.25 x peak | <= 3% a rail | | 2.424% VDD, 2.613% VSS | IR sum |
+| power at the workload | | 12.31 mW | 191.99 mW, of it 156.44 mW for the macros (estimate, 9.6 mW pessimistic: see below) | sign-off power |
 | fills, drains, child reads a cycle | 1, 1, 32 | | 1, 1, 32 | bench workload |
 | child read latency | <= 2 cycles | 2 | | bench workload |
 | parent read to readable child entry | <= 8 cycles | 4 | | bench workload |
 | shrink to freed parent line | <= 8 cycles | 8 | | bench workload |
-| synthesized cells (locked ceiling) | 64,000 tile, 56,000 top | 17,664 | 30,798 own | sign-off size |
+| synthesized cells (locked ceiling) | 64,000 tile, 56,000 top | 17,664 | 30,970 own | sign-off size |
 | die area (outline goal) | 7,352 um2 tile, 122,500 um2 top | 7,350.4 um2 | 122,488.8 um2 (349.984 um square) | sign-off goals |
+| control reset at any clock ratio | rules hold at 0.5, 1, 7.25, stopped | | every case passes; release 1.0 fails 8 at 0.5 and 1 | `make eco-bench` |
+| cells added, nets routed again by the ECO | goals of the change | | 45 added (18 of the change), 0 moved or removed, 114 nets | sign-off frozen |
+
+Sign-off counts each SRAM at its placeholder Liberty view's power (about
+1.2 mW) plus the specification's 3 mW, so the top's power and IR drop are
+pessimistic by about 9.6 mW of 192 mW.
 
 ## Closed and open
 
@@ -60,32 +79,40 @@ Closed:
 - Specification, interface and review table, protocol models, reference
   model, RTL of every unit at full size, and the bench of twelve runs. The
   bench passes in Verilator and the four-state simulator; mutants and
-  coverage pass in sign-off at both levels.
+  coverage pass in sign-off at both levels and on the ECO top.
 - Both levels synthesized, placed, scan-stitched (9 and 84 chains), clock
   trees built, routed, repaired by a post-route ECO stage, GDS written; views
   at SS, TT and FF; both final netlists proved equal to the RTL.
-- Both levels sign off in one `make signoff` (SIGNOFF PASS), and
-  `runs/signoff.csv` holds both levels' rows from it. `signoff/pending` is
-  empty.
-- Own checks pass: scan shift through every chain, the four-state reset
-  checks, flat timing at SS and FF, SLVT, utilization, channels, latencies,
-  the IR sum and the read-back of both levels' views.
-- Release records: grid and bumps (`doc/plan.rst`), IR at peak
-  (`runs/ir_peak.rst`), the March on the final netlist
-  (`runs/bist_march.rst`), hand-off views (`runs/handoff_views.rst`), DRC
-  draws (`runs/drc_coverage.rst`) and `doc/integration.rst`.
+- Release 1.0: both levels sign off in one `make signoff` and pass the
+  release bars (`runs/signoff_release.rst`).
+- Release 1.1, the control reset flush: the bench shows the failing cases on
+  release 1.0's RTL and passes on the patched RTL at every ratio; an
+  independent review's findings E0 to E8 are in the design review; the
+  change is made in place on the routed top with 18 cells and 27 nets, no
+  released cell moved; the ECO top signs off with its frozen table, the goals
+  of the change and `equiv` against the patched RTL resynthesized; the own
+  checks pass on it; and the PE window did not narrow in sign-off
+  (`runs/control_flush.rst`, `runs/signoff_release_1_1.rst`).
+- `runs/signoff.csv` holds the rows of all three configurations from the
+  release run. `signoff/pending` is empty.
 
 Open and not checked:
-- The PE input window at the top is narrow: sign-off's hold at FF and setup
-  at SS are both +2.3 ps. The tiles' flip-flops lag the top's own by 33.8 ps
-  at FF but 17.1 ps at SS, and the flow's extraction reads the tiles' clock
-  pins earlier than sign-off's; the top's ECO stage works to margins
-  measured against sign-off (`runs/pe_window.rst`).
+- The PE input window at the top is narrow: sign-off's hold at FF is +2.4 ps
+  and setup at SS +2.3 ps. The tiles' flip-flops lag the top's own by
+  33.8 ps at FF but 17.1 ps at SS, and the port budgets' reference register
+  is picked anew by every change to the `clk` sinks; the flow's own PE report
+  read the ECO's setup side 0.4 ps lower while sign-off read it 0.1 ps higher
+  (`runs/pe_window.rst`, `runs/control_flush.rst`).
 - At the top, sign-off's gate-level runs take the tiles as RTL; the tiles'
   netlists run in the tile's own gate-level runs (`runs/bist_march.rst`).
-- DRC is checked on samples of windows (four draws a level, the union not
-  measured; `runs/drc_coverage.rst`); the hand-off timing views carry the
-  `func` mode only; the SRAM's timing and power views are placeholders.
+- The control port's bench cases are deterministic RTL simulation, with no
+  model of metastability; a second performance of a read is visible only to
+  the bench's early-acknowledge check; the close-reset cases need resets 10
+  to 14 cycles apart where the review's random model failed at 1 to 8.
+- DRC is checked on samples of windows (four draws a level on release 1.0's
+  layouts, the union not measured; `runs/drc_coverage.rst`); the hand-off
+  timing views carry the `func` mode only; the SRAM's timing and power views
+  are placeholders.
 
 ## Building and testing
 
@@ -101,17 +128,25 @@ signed off.
 - `make bench` runs the bench in the simulator, `make bench-verilator` in
   Verilator.
 - `make model` runs the protocol models (outside CI).
+- `make eco-flow` makes the control reset flush on the released top's routed
+  database, `make eco-handoff` writes the ECO top's views to
+  `build/handoff_eco/`, `make eco-bench` runs the bench's clock-ratio cases
+  on the patched and on the released RTL, and `make eco-checks` runs the own
+  checks on the ECO top.
 - `make signoff` rebuilds everything and runs the sign-off command on the
-  tile and the top, then the project's own checks; with `SIGNOFF_RECORD=1`
-  it writes both levels' figures to `runs/signoff.csv`.
+  tile, the release 1.0 top and the ECO top, then the project's own checks on
+  both tops; with `SIGNOFF_RECORD=1` it writes all three configurations'
+  figures to `runs/signoff.csv`.
+- `make record-pictures` writes the small layout pictures in `runs/`.
 - `make drc-seeds` runs the sign-off DRC with three further draws of windows
   at each level, after `make signoff`.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs, in four groups side by side: the lock comparison, the model's
-tests, the reset checks and the depth-12 workload; the top's design, bench,
-mutant and coverage checks; the tile's design, bench and mutant checks; and
-the flow at full size through GDS, the flow results against
-`signoff/pending`, the floorplan and scan check, the scan shift, equivalence
-and the early sign-off checks of both levels. It ends with one line of passed
-and failed steps.
+tests, the reset checks, the depth-12 workload, the ECO bench and the ECO
+top's design and bench checks; the top's design, bench, mutant and coverage
+checks; the tile's design, bench and mutant checks; and the flow at full size
+through GDS, the flow results against `signoff/pending`, the floorplan and
+scan check, the scan shift, equivalence, the ECO's flow step and its
+equivalence, and the early sign-off checks of both levels. It ends with one
+line of passed and failed steps.
