@@ -184,9 +184,9 @@ Review of the control reset flush
 
 Release 1.0 kept the control port's reset rules only while ``clk`` ran at
 least 1.5 times as fast as ``ctrl_clk``. The change for release 1.1 (a flush
-with the ``clk`` side after every control reset) was read against the
-requirements and Interface, Control reset, by someone who had no part in it,
-and worked through cycle by cycle at the clock ratios 0.5, 1 and 7.25, with
+with the ``clk`` side after every control reset) was reviewed apart from its
+design: read against the requirements and Interface, Control reset, and
+worked through cycle by cycle at the clock ratios 0.5, 1 and 7.25, with
 ``clk`` stopped, at each phase of the crossing, with a core reset during a
 control reset, from random start states and in the scan modes. Cases were
 also run on the port alone with a synchronizer model that takes a change

@@ -88,9 +88,9 @@ stopped    when ``clk`` runs again
 
 With the change, every case of ``make eco-bench`` passes: the twelve runs of
 the bench (``ctrl_reset`` now carries every ratio set) and ``ctrl_ratio`` at
-0.5, 1, 7.25, stopped and close. The independent review worked the change
-through by hand and on the port alone with a random synchronizer model; its
-findings are E0 to E8 in the design review.
+0.5, 1, 7.25, stopped and close. The review of the change, made apart from
+its design, worked it through by hand and on the port alone with a random
+synchronizer model; its findings are E0 to E8 in the design review.
 
 In the layout
 -------------
