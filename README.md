@@ -11,7 +11,7 @@ clocking, power), `interface.rst` (ports, registers, concurrent requests,
 resets), `design_review.rst` (review findings and the test of each) and
 `integration.rst` (the block as chip integration sees it).
 
-![Routed top level](runs/operand_buffet_final.jpg)
+![Routed top level of release 1.1](runs/operand_buffet_eco_final.jpg)
 
 **Release 1.1 is the hand-off: commit `9115006`.** It is release 1.0 with
 one functional ECO: the control port keeps its reset rules at any ratio of
