@@ -119,3 +119,11 @@ CI
 ``patch`` added to the packages that CI installs) with an empty ``HOME``: 23 passed, 0 failed, in 18 minutes beside the release runs. The
 new steps: ``eco-sources``, ``eco-bench`` (37 s), ``design-bench-eco``
 (147 s), ``eco-flow`` (114 s) and ``eco-equiv`` (13 s).
+
+The landing CI run of ``548734e`` failed: the host's disk was full of this
+machine's earlier run folders, and two steps stopped on ``No space left on
+device`` (``eco-flow`` writing its SPEF, and ``mutants-top``); the four
+steps after them in their groups did not run, and the other 17 passed.
+With those folders deleted (101 GB free), ``.ci/run`` on a fresh clone of
+``548734e`` with an empty ``HOME`` gave 23 passed, 0 failed, in 15 minutes;
+the run's build folder took 5.6 GB.
