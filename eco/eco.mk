@@ -227,3 +227,54 @@ eco-bench: $(ECO_SRC)/applied
 	done; \
 	if [ $$status -eq 0 ]; then echo "eco-bench: PASS, the patched RTL passes every run and the released RTL fails at ratios $(ECO_RELEASED_FAILS) only"; fi; \
 	exit $$status
+
+# FURTHER DRC DRAWS
+# Sign-off's drc check on the ECO top with further seeds, each in its own folder, after
+# make signoff or make eco-handoff; read like make drc-seeds
+.PHONY: eco-drc-seeds
+eco-drc-seeds: eco-handoff
+	@mkdir -p build/signoff
+	$(foreach seed,$(DRC_SEEDS),\
+		signoff run signoff/operand_buffet_eco.toml --only drc --seed $(seed) -j 4 --out build/signoff/drc_operand_buffet_eco_s$(seed) \
+		> build/signoff/drc_operand_buffet_eco_s$(seed).log 2>&1 &) wait
+	$(PYTHON) scripts/drc_seeds.py --json build/signoff/eco_drc_seeds.json \
+		$(foreach seed,$(DRC_SEEDS),build/signoff/drc_operand_buffet_eco_s$(seed))
+
+# SYNCHRONIZER MODEL
+# The patched bench's runs with every two-flop synchronizer replaced by a model whose first stage
+# may take a changed input an edge late, in four seeds, with control reset pulses across the four
+# ctrl_clk edges that the interface asks for. The control reset run must fail with three-edge
+# pulses in at least one seed, and on the released RTL.
+ECO_SYNC := $(ECO_ROOT)/sync
+ECO_SYNC_SEEDS := 1 2 3 4
+ECO_SYNC_PATCH := eco/synchronizer_model.patch
+ECO_SYNC_MODEL := eco/models/sync_2ff_random.sv
+sync_files = $(patsubst %/sync_2ff.sv,$(ECO_SYNC_MODEL),$(filter-out %/operand_buffet_tb.sv,$(call eco_bench_files,$(1)))) \
+	$(ECO_SYNC)/tb/operand_buffet_tb.sv
+sync_args = $(call bench_args,$(1)) +synchronizer_model +sync_seed=$(2) +min_reset_edges=$(3) +sync_log=$(ECO_SYNC)/$(4).counts
+
+$(ECO_SYNC)/tb/operand_buffet_tb.sv: $(ECO_SRC)/applied $(ECO_SYNC_PATCH)
+	@mkdir -p $(ECO_SYNC)/tb
+	cp $(ECO_SRC)/tb/operand_buffet_tb.sv $@.new
+	cd $(ECO_SYNC) && patch -p0 --no-backup-if-mismatch tb/operand_buffet_tb.sv.new < $(CURDIR)/$(ECO_SYNC_PATCH)
+	mv $@.new $@
+
+.PHONY: eco-bench-sync
+eco-bench-sync: $(ECO_SYNC)/tb/operand_buffet_tb.sv
+	@rm -f $(ECO_SYNC)/*.summary $(ECO_SYNC)/*.counts $(ECO_SYNC)/*.log
+	@printf '%s\n' $(call sync_files,rtl) > $(ECO_SYNC)/files.f
+	@printf '%s\n' $(call sync_files,released_rtl) > $(ECO_SYNC)/files_released.f
+	@$(foreach seed,$(ECO_SYNC_SEEDS),( $(foreach run,$(BENCH_RUNS),\
+	  $(call bench_run,$(call simulate,$(ECO_SYNC)/files.f,$(BENCH_TOP),$(call sync_args,$(run),$(seed),4,$(run)_$(seed))),$(ECO_SYNC)/$(run)_$(seed).log,$(run)_$(seed),$(ECO_SYNC)/seed_$(seed).summary);) ) > /dev/null &) wait
+	@$(foreach seed,$(ECO_SYNC_SEEDS),( \
+	  $(call bench_run,$(call simulate,$(ECO_SYNC)/files.f,$(BENCH_TOP),$(call sync_args,ctrl_reset,$(seed),3,short_$(seed))),$(ECO_SYNC)/short_$(seed).log,short_$(seed),$(ECO_SYNC)/short.summary) ) > /dev/null &) wait
+	@$(call bench_run,$(call simulate,$(ECO_SYNC)/files_released.f,$(BENCH_TOP),$(call sync_args,ctrl_reset,1,4,released_1)),$(ECO_SYNC)/released_1.log,released_1,$(ECO_SYNC)/released.summary) > /dev/null
+	$(PYTHON) scripts/sync_bench.py --folder $(ECO_SYNC) --runs "$(BENCH_RUNS)" --seeds "$(ECO_SYNC_SEEDS)"
+
+# One-cycle pulses into the model, some of which it misses
+.PHONY: eco-sync-pulse
+eco-sync-pulse:
+	@mkdir -p $(ECO_SYNC)
+	@printf '%s\n' $(ECO_SYNC_MODEL) eco/models/sync_2ff_pulse_tb.sv > $(ECO_SYNC)/pulse_files.f
+	$(call simulate,$(ECO_SYNC)/pulse_files.f,sync_2ff_pulse_tb,) > $(ECO_SYNC)/pulse.log 2>&1 || { tail -5 $(ECO_SYNC)/pulse.log; exit 1; }
+	@grep '^one-cycle pulses' $(ECO_SYNC)/pulse.log

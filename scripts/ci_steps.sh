@@ -47,6 +47,7 @@ small_checks() {
   step small reset-xcheck-demo make reset-xcheck-demo
   step small bench-depth12 signoff run signoff/operand_buffet_depth12.toml --only lock,design,bench -j 2 --out build/signoff/ci_depth12
   step small eco-bench make eco-bench
+  step small eco-bench-sync make eco-bench-sync
   step small design-bench-eco signoff run signoff/operand_buffet_eco.toml --only lock,design,bench -j 2 --out build/signoff/ci_eco
 }
 
