@@ -301,3 +301,68 @@ the first form of the change and fixed before layout.
      - Shortened, and the comment states the order that ``flush_drain``
        gives.
      - none
+
+Synchronizer model on the whole bench
+-------------------------------------
+
+After release 1.1 the top's bench was run with every two-flop synchronizer
+replaced by a model whose first stage takes a changed input at that edge or
+the next, at random (``make eco-bench-sync``, ``runs/synchronizer_model.rst``).
+It found that three of the reset rules above counted on the first stage
+taking every change at the first edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E9
+     - A control reset pin low across three ``ctrl_clk`` edges (E2). When
+       the synchronizer takes the fall one edge late, the port enters reset
+       only at the fourth edge, after the pin has risen. ``ctrl_ack`` of the
+       abandoned access, or an old ``ctrl_rdata``, is then still up for one
+       cycle, and a master that raises its next request at once takes that
+       acknowledge as its own (the request is lost, or reads the old data).
+       This holds for release 1.0 too.
+     - medium
+     - Interface, Control reset and Integration, Resets: the pin must be
+       low across at least four ``ctrl_clk`` rising edges. No design change.
+     - ``make eco-bench-sync``: every run passes in four seeds with
+       four-edge pulses, and the control reset run fails in every seed with
+       three-edge pulses
+   * - E10
+     - The start-up rule released ``rst_n`` three ``ctrl_clk`` cycles after
+       ``ctrl_rst_n`` fell (E6). With the control reset taken an edge late,
+       an access with arbitrary fields can still be waiting on the ``clk``
+       side when the core reset ends, once ``ctrl_clk`` is more than about
+       eight times slower than ``clk``.
+     - medium
+     - Interface, Resets: ``rst_n`` is released no earlier than four
+       ``ctrl_clk`` cycles and three ``clk`` cycles after ``ctrl_rst_n``
+       fell.
+     - worked out by hand from the synchronizer and stretch latencies; no
+       bench case starts from random state at such a ratio
+   * - E11
+     - Interface said that the core reset lasts 8 cycles however short the
+       pin pulse. A pulse of about one ``clk`` cycle can be missed whole when
+       both of its edges fall close to a clock edge (the model missed 55 of
+       200 one-cycle pulses in ``make eco-sync-pulse``).
+     - low
+     - Interface, Core reset and Integration, Resets: the pin must be low
+       across at least two ``clk`` rising edges. No design change.
+     - the synchronizer-model runs hold every core reset pulse across two
+       edges; the deterministic bench keeps its one-cycle pulses
+   * - E12
+     - The bench's ``core_reset`` run can draw the first offer after a reset
+       from the traffic settings before it, with a zero mask at 5% a line.
+       The line is taken, sets ``ERROR.zero_mask``, and the run's check of the
+       first access after the reset fails. Seen at one of 16 seeds of the
+       model; the deterministic bench does not reach it with its fixed seed.
+     - low
+     - In the synchronizer-model runs the run sets no zero masks before
+       each reset. The released bench is unchanged and keeps the weakness.
+     - ``core_reset`` in 16 seeds of the model (``runs/synchronizer_model.rst``)

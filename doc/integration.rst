@@ -101,15 +101,17 @@ Resets
 Both resets are asynchronous at the pin and synchronized by two flip-flops in
 their own domain. The kit's scan flip-flops have no asynchronous reset, so
 each clock must run while its reset is low, and a reset takes effect two
-edges after the pin falls. At power-up and after a scan test both resets are
-asserted while both clocks run, and ``rst_n`` stays low until at least three
-``ctrl_clk`` and three ``clk`` cycles after ``ctrl_rst_n`` fell. They may then
+edges after the pin falls, or three when the change falls close to a clock
+edge. At power-up and after a scan test both resets are asserted while both
+clocks run, and ``rst_n`` stays low until at least four ``ctrl_clk`` and
+three ``clk`` cycles after ``ctrl_rst_n`` fell. They may then
 be released in either order. A control access made while the core is still
 in reset waits and is performed once the core reset has ended.
 
 Core reset (``rst_n``):
 
-* It lasts at least 8 ``clk`` cycles however short the pulse. The fill
+* The pin must be low across at least two ``clk`` rising edges. The reset
+  then lasts at least 8 ``clk`` cycles. The fill
   port's ready register takes it one cycle ahead of the rest of the top, and
   the tiles enter and leave reset 3 cycles after the top.
 * Alone it clears every line, pointer, counter and core register, loses the
@@ -122,7 +124,7 @@ Core reset (``rst_n``):
 
 Control reset (``ctrl_rst_n``):
 
-* The pin must be low across at least three ``ctrl_clk`` rising edges.
+* The pin must be low across at least four ``ctrl_clk`` rising edges.
 * Alone it returns the ``ctrl_clk`` side to idle with ``ctrl_ack`` and
   ``ctrl_rdata`` low and leaves the core registers as they were. An access in
   progress is abandoned and performed once or not at all. The port then

@@ -282,17 +282,23 @@ Resets
 At power-up, and after a scan test, every flip-flop holds an arbitrary value,
 and the control port can perform one access with arbitrary fields before a
 reset has acted. Both resets are therefore asserted together while both
-clocks run, and ``rst_n`` is released no earlier than three ``ctrl_clk``
+clocks run, and ``rst_n`` is released no earlier than four ``ctrl_clk``
 cycles and three ``clk`` cycles after ``ctrl_rst_n`` fell, so that the core
 reset clears anything such an access wrote. The two pins may then be released
 in either order.
+
+Each synchronizer's first stage can take a change at the pin one edge late
+when the change falls close to a clock edge. The pulse lengths below allow
+for that.
 
 Core reset
 ~~~~~~~~~~
 
 ``rst_n`` is synchronized by two flip-flops on ``clk`` and used synchronously.
-The top's core reset lasts at least 8 cycles however short the pulse at the
-pin. It reaches the tiles through two registers on the spine and the tile's
+A pulse at the pin that spans at least two rising edges of ``clk`` is always
+seen, and the top's core reset then lasts at least 8 cycles. A pulse of about
+one cycle can be missed, because both of its edges can fall close to a clock
+edge. It reaches the tiles through two registers on the spine and the tile's
 own input register, so the tiles enter and leave reset 3 cycles after the top.
 The stretch covers that lag and the ``free_credit`` path, so no credit sent
 before the reset reaches a top that has already left it.
@@ -322,8 +328,10 @@ Control reset
 ~~~~~~~~~~~~~
 
 ``ctrl_rst_n`` is synchronized by two flip-flops on ``ctrl_clk`` and must be
-held low across at least three rising edges of ``ctrl_clk``, so that the port
-is in reset before the pin rises. A control reset alone returns the
+held low across at least four rising edges of ``ctrl_clk``, so that the port
+is in reset before the pin rises also when the synchronizer takes the fall
+one edge late. With three edges, ``ctrl_ack`` of the abandoned access can
+still be high for one cycle after the pin rises. A control reset alone returns the
 ``ctrl_clk`` side to idle with ``ctrl_ack`` and ``ctrl_rdata`` low, and leaves
 the core registers as they were. The rules below hold at any ratio of the two
 clocks, and with ``clk`` stopped.
@@ -342,7 +350,10 @@ clocks, and with ``clk`` stopped.
   cycles later with the functional clocks, 17.5 to 18.5 with ``clk`` at the
   ``ctrl_clk`` frequency and 25.5 to 26.5 with ``clk`` at half of it, against
   about 6 for any other request (the bench's ratio cases, recorded in
-  ``runs/control_flush.rst``).
+  ``runs/control_flush.rst``). Each synchronizer that takes a change one
+  edge late adds a cycle of its own clock. With the bench's random
+  synchronizer model the first request took up to 16.5, 25.5 and 34.5
+  ``ctrl_clk`` cycles at the three ratios (``runs/synchronizer_model.rst``).
 * While ``clk`` is stopped the flush cannot end, so the next request waits
   until ``clk`` runs. It is never lost or merged with the abandoned access,
   which the core may still perform when ``clk`` starts again.

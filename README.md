@@ -69,6 +69,7 @@ within 0.25 ps and 0.02 mW (`runs/control_flush.rst`).
 | synthesized cells (locked ceiling) | 64,000 tile, 56,000 top | 17,664 | 30,970 own | sign-off size |
 | die area (outline goal) | 7,352 um2 tile, 122,500 um2 top | 7,350.4 um2 | 122,488.8 um2 (349.984 um square) | sign-off goals |
 | control reset at any clock ratio | rules hold at 0.5, 1, 7.25, stopped | | every case passes; release 1.0 fails 8 at 0.5 and 1 | `make eco-bench` |
+| the same with a random synchronizer model | every run passes with four-edge resets | | 48 of 48 in seeds 1-4; three-edge resets fail in 4 of 4 | `make eco-bench-sync` |
 | cells added, nets routed again by the ECO | goals of the change | | 45 added (18 of the change), 0 moved or removed, 114 nets | sign-off frozen |
 
 Sign-off counts each SRAM at its placeholder Liberty view's power (about
@@ -97,6 +98,14 @@ Closed:
   (`runs/control_flush.rst`, `runs/signoff_release_1_1.rst`).
 - `runs/signoff.csv` holds the rows of all three configurations from the
   release run. `signoff/pending` is empty.
+- After release 1.1, the bench with a random synchronizer model
+  (`make eco-bench-sync`) found three reset rules that counted on every
+  change being taken at the first edge. Interface and Integration now ask
+  for a control reset across four `ctrl_clk` edges (three before), `rst_n`
+  released four `ctrl_clk` cycles after `ctrl_rst_n` fell (three before) and
+  a core reset across two `clk` edges (any pulse before). The design and its
+  layouts are unchanged (review rows E9 to E12,
+  `runs/synchronizer_model.rst`).
 
 Open and not checked:
 - The PE input window at the top is narrow: sign-off's hold at FF is +2.4 ps
@@ -107,10 +116,14 @@ Open and not checked:
   (`runs/pe_window.rst`, `runs/control_flush.rst`).
 - At the top, sign-off's gate-level runs take the tiles as RTL; the tiles'
   netlists run in the tile's own gate-level runs (`runs/bist_march.rst`).
-- The control port's bench cases are deterministic RTL simulation, with no
-  model of metastability; a second performance of a read is visible only to
-  the bench's early-acknowledge check; the close-reset cases need resets 10
-  to 14 cycles apart where the review's random model failed at 1 to 8.
+- The released bench is deterministic RTL simulation and uses control reset
+  pulses of one and three edges and core reset pulses of one cycle, shorter
+  than Interface now asks. The random synchronizer model runs on RTL only,
+  shifts changes by whole edges and makes no unknowns; its `core_reset` run
+  needed a bench mend (E12) that the released bench lacks. A second
+  performance of a read is visible only to the bench's early-acknowledge
+  check; the close-reset cases need resets 10 to 14 cycles apart where the
+  review's random model failed at 1 to 8.
 - DRC is checked on samples of windows (four draws a level on release 1.0's
   layouts, the union not measured; `runs/drc_coverage.rst`); the hand-off
   timing views carry the `func` mode only; the SRAM's timing and power views
@@ -133,8 +146,9 @@ signed off.
 - `make eco-flow` makes the control reset flush on the released top's routed
   database, `make eco-handoff` writes the ECO top's views to
   `build/handoff_eco/`, `make eco-bench` runs the bench's clock-ratio cases
-  on the patched and on the released RTL, and `make eco-checks` runs the own
-  checks on the ECO top.
+  on the patched and on the released RTL, `make eco-bench-sync` runs the
+  bench with the random synchronizer model, and `make eco-checks` runs the
+  own checks on the ECO top.
 - `make signoff` rebuilds everything and runs the sign-off command on the
   tile, the release 1.0 top and the ECO top, then the project's own checks on
   both tops; with `SIGNOFF_RECORD=1` it writes all three configurations'
@@ -145,8 +159,8 @@ signed off.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs, in four groups side by side: the lock comparison, the model's
-tests, the reset checks, the depth-12 workload, the ECO bench and the ECO
-top's design and bench checks; the top's design, bench, mutant and coverage
+tests, the reset checks, the depth-12 workload, the ECO bench, the bench
+with the synchronizer model and the ECO top's design and bench checks; the top's design, bench, mutant and coverage
 checks; the tile's design, bench and mutant checks; and the flow at full size
 through GDS, the flow results against `signoff/pending`, the floorplan and
 scan check, the scan shift, equivalence, the ECO's flow step and its
