@@ -80,3 +80,10 @@ Not covered
   and one-cycle core reset pulses, which are shorter than Interface now asks
   and pass there because RTL synchronizers take every change at once.
 * No run starts from random state at a ratio where E10 bites.
+* The model's runs hardly reach E1. With the fault ``flush_no_drain``
+  planted in the patched RTL, the ``ctrl_reset`` run with the model and
+  four-edge pulses failed in 1 of 8 seeds (seed 3), and again in 1 of 8
+  (seed 7) with each pulse ending at the placed edge instead of starting
+  there (tried by hand, not kept). The close-reset cases were placed for
+  one-edge pulses on RTL synchronizers, and E1 rests on the deterministic
+  bench, where the fault always fails.

@@ -120,7 +120,8 @@ Open and not checked:
   pulses of one and three edges and core reset pulses of one cycle, shorter
   than Interface now asks. The random synchronizer model runs on RTL only,
   shifts changes by whole edges and makes no unknowns; its `core_reset` run
-  needed a bench mend (E12) that the released bench lacks. A second
+  needed a bench mend (E12) that the released bench lacks, and it caught
+  the close-reset fault `flush_no_drain` in only 1 of 8 seeds. A second
   performance of a read is visible only to the bench's early-acknowledge
   check; the close-reset cases need resets 10 to 14 cycles apart where the
   review's random model failed at 1 to 8.
