@@ -232,7 +232,9 @@ the first form of the change and fixed before layout.
        to 14 and then 6 to 9 ``ctrl_clk`` cycles apart at ``clk`` 10 and
        17.3 ns, the spacings at which fixed edges reach the fault); fault
        ``flush_no_drain``; the port-alone runs with the random synchronizer
-       model (3 of 6 seeds failed before the fix, none after)
+       model (3 of 6 seeds failed before the fix, none after); the close
+       reset grid of ``make eco-bench-sync``, where the fault fails in every
+       seed (E13, E14)
    * - E2
      - The reset acts two ``ctrl_clk`` edges after the pin falls, and
        ``ctrl_ack`` of the abandoned access can still rise in that window. A
@@ -309,7 +311,9 @@ After release 1.1 the top's bench was run with every two-flop synchronizer
 replaced by a model whose first stage takes a changed input at that edge or
 the next, at random (``make eco-bench-sync``, ``runs/synchronizer_model.rst``).
 It found that three of the reset rules above counted on the first stage
-taking every change at the first edge.
+taking every change at the first edge. A later grid of close reset spacings
+(E13, E14) found a weakness of the model copy's cases and a bound of the
+model itself.
 
 .. list-table::
    :header-rows: 1
@@ -366,3 +370,40 @@ taking every change at the first edge.
      - In the synchronizer-model runs the run sets no zero masks before
        each reset. The released bench is unchanged and keeps the weakness.
      - ``core_reset`` in 16 seeds of the model (``runs/synchronizer_model.rst``)
+   * - E13
+     - With four-edge control reset pulses, the model copy's close reset
+       cases raised the next request 1.5 cycles after each reset edge, while
+       the pin was still low, and handed ``ctrl_ack`` over to the next
+       access two cycles after the edge. An acknowledge of the abandoned
+       access that rose while the port was not yet in reset (the
+       synchronizer took the fall late) was then counted as the next
+       access's. Seen in a grid of spacings, not in the seven placements.
+     - low
+     - In the model copy, the request, the hand-over and the earliest
+       acknowledge of each close case move with the pulse's length. The
+       deterministic bench, with one-edge pulses, is unchanged.
+     - the close reset grid of ``make eco-bench-sync``
+   * - E14
+     - With the model unbounded (any change since the last edge may be
+       taken late), the close reset grid fails 1 to 3 of 5,120 cases a seed
+       at ``clk`` 25 and 17.3 ns, on the patched RTL. Traced by hand in
+       two cases: the request of an access that a reset cut short after
+       two or three ``ctrl_clk`` cycles had fallen 3.5 and 18.75 ns before a
+       ``clk`` edge, the model took the fall late after taking the rise
+       late, and the request reached the ``clk`` side after the flush had
+       been acknowledged. The core performed it with the fields in the hold
+       registers, and its acknowledge answered the next access, early or
+       with the cut access's read data. The
+       flush relies on the request's fall reaching the ``clk`` side's first
+       stage before the flush request does; ``flush_drain`` puts at least
+       one ``ctrl_clk`` cycle (5 ns) between them, and the constraints bound
+       each crossing path to one ``clk`` period (0.69 ns).
+     - low
+     - No design change. The model takes a window (``+sync_window_ns``):
+       only a change that came that close before an edge may be taken late.
+       The grid runs at 1.5 ns, which covers the crossing bound and the
+       clock insertion difference.
+     - the close reset grid of ``make eco-bench-sync`` (window 1.5 ns, four
+       seeds; by hand also 3.0 and 4.9 ns); the crossing paths' maximum
+       delay is timed in the flow and in sign-off. The unbounded grid is
+       run and its failing cases listed.

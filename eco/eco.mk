@@ -245,6 +245,10 @@ eco-drc-seeds: eco-handoff
 # may take a changed input an edge late, in four seeds, with control reset pulses across the four
 # ctrl_clk edges that the interface asks for. The control reset run must fail with three-edge
 # pulses in at least one seed, and on the released RTL.
+# The close reset cases also run on a grid of spacings and clk phases (+close_grid), with the model
+# bounded to changes that came within ECO_SYNC_WINDOW ns of an edge: they must pass in every seed,
+# and fail in every seed with the fault flush_no_drain planted. The same grid with the model
+# unbounded is run and its failing cases listed, not judged (runs/synchronizer_model.rst).
 ECO_SYNC := $(ECO_ROOT)/sync
 ECO_SYNC_SEEDS := 1 2 3 4
 ECO_SYNC_PATCH := eco/synchronizer_model.patch
@@ -252,6 +256,9 @@ ECO_SYNC_MODEL := eco/models/sync_2ff_random.sv
 sync_files = $(patsubst %/sync_2ff.sv,$(ECO_SYNC_MODEL),$(filter-out %/operand_buffet_tb.sv,$(call eco_bench_files,$(1)))) \
 	$(ECO_SYNC)/tb/operand_buffet_tb.sv
 sync_args = $(call bench_args,$(1)) +synchronizer_model +sync_seed=$(2) +min_reset_edges=$(3) +sync_log=$(ECO_SYNC)/$(4).counts
+ECO_SYNC_WINDOW := 1.5
+ECO_SYNC_FAULT := tests/faults/flush_no_drain.patch
+grid_args = $(call sync_args,ctrl_ratio,$(1),4,$(2)) +ratio=close +close_grid $(3)
 
 $(ECO_SYNC)/tb/operand_buffet_tb.sv: $(ECO_SRC)/applied $(ECO_SYNC_PATCH)
 	@mkdir -p $(ECO_SYNC)/tb
@@ -259,16 +266,28 @@ $(ECO_SYNC)/tb/operand_buffet_tb.sv: $(ECO_SRC)/applied $(ECO_SYNC_PATCH)
 	cd $(ECO_SYNC) && patch -p0 --no-backup-if-mismatch tb/operand_buffet_tb.sv.new < $(CURDIR)/$(ECO_SYNC_PATCH)
 	mv $@.new $@
 
+# The patched control port with the fault flush_no_drain planted, for the grid
+$(ECO_SYNC)/fault/ctrl_port.sv: $(ECO_SRC)/applied $(ECO_SYNC_FAULT)
+	@mkdir -p $(ECO_SYNC)/fault
+	cp $(ECO_SRC)/rtl/ctrl_port.sv $@.new
+	patch --no-backup-if-mismatch $@.new < $(ECO_SYNC_FAULT)
+	mv $@.new $@
+
 .PHONY: eco-bench-sync
-eco-bench-sync: $(ECO_SYNC)/tb/operand_buffet_tb.sv
+eco-bench-sync: $(ECO_SYNC)/tb/operand_buffet_tb.sv $(ECO_SYNC)/fault/ctrl_port.sv
 	@rm -f $(ECO_SYNC)/*.summary $(ECO_SYNC)/*.counts $(ECO_SYNC)/*.log
 	@printf '%s\n' $(call sync_files,rtl) > $(ECO_SYNC)/files.f
 	@printf '%s\n' $(call sync_files,released_rtl) > $(ECO_SYNC)/files_released.f
+	@printf '%s\n' $(patsubst $(ECO_SRC)/rtl/ctrl_port.sv,$(ECO_SYNC)/fault/ctrl_port.sv,$(call sync_files,rtl)) > $(ECO_SYNC)/files_fault.f
 	@$(foreach seed,$(ECO_SYNC_SEEDS),( $(foreach run,$(BENCH_RUNS),\
 	  $(call bench_run,$(call simulate,$(ECO_SYNC)/files.f,$(BENCH_TOP),$(call sync_args,$(run),$(seed),4,$(run)_$(seed))),$(ECO_SYNC)/$(run)_$(seed).log,$(run)_$(seed),$(ECO_SYNC)/seed_$(seed).summary);) ) > /dev/null &) wait
 	@$(foreach seed,$(ECO_SYNC_SEEDS),( \
 	  $(call bench_run,$(call simulate,$(ECO_SYNC)/files.f,$(BENCH_TOP),$(call sync_args,ctrl_reset,$(seed),3,short_$(seed))),$(ECO_SYNC)/short_$(seed).log,short_$(seed),$(ECO_SYNC)/short.summary) ) > /dev/null &) wait
 	@$(call bench_run,$(call simulate,$(ECO_SYNC)/files_released.f,$(BENCH_TOP),$(call sync_args,ctrl_reset,1,4,released_1)),$(ECO_SYNC)/released_1.log,released_1,$(ECO_SYNC)/released.summary) > /dev/null
+	@$(foreach seed,$(ECO_SYNC_SEEDS),( \
+	  $(call bench_run,$(call simulate,$(ECO_SYNC)/files.f,$(BENCH_TOP),$(call grid_args,$(seed),grid_$(seed),+sync_window_ns=$(ECO_SYNC_WINDOW))),$(ECO_SYNC)/grid_$(seed).log,grid_$(seed),$(ECO_SYNC)/grid.summary); \
+	  $(call bench_run,$(call simulate,$(ECO_SYNC)/files_fault.f,$(BENCH_TOP),$(call grid_args,$(seed),grid_fault_$(seed),+sync_window_ns=$(ECO_SYNC_WINDOW))),$(ECO_SYNC)/grid_fault_$(seed).log,grid_fault_$(seed),$(ECO_SYNC)/grid_fault.summary); \
+	  $(call bench_run,$(call simulate,$(ECO_SYNC)/files.f,$(BENCH_TOP),$(call grid_args,$(seed),grid_unbounded_$(seed),)),$(ECO_SYNC)/grid_unbounded_$(seed).log,grid_unbounded_$(seed),$(ECO_SYNC)/grid_unbounded.summary) ) > /dev/null &) wait
 	$(PYTHON) scripts/sync_bench.py --folder $(ECO_SYNC) --runs "$(BENCH_RUNS)" --seeds "$(ECO_SYNC_SEEDS)"
 
 # One-cycle pulses into the model, some of which it misses

@@ -1,6 +1,6 @@
 --- tb/operand_buffet_tb.sv
 +++ tb/operand_buffet_tb.sv
-@@ -171,6 +171,20 @@
+@@ -171,6 +171,22 @@
    logic judge;                                // outputs are judged
    logic credit_blast;                         // pulse every credit bit this cycle
  
@@ -8,20 +8,22 @@
 +  // With +synchronizer_model the synchronizers may take a changed input an edge late, so the
 +  // planned placements can move and the core reset's timing follows its synchronizer's output.
 +  // A one-cycle core reset pulse can then be missed, so it spans two edges. +min_reset_edges
-+  // lengthens every control reset pulse.
++  // lengthens every control reset pulse, and +close_grid runs the close reset cases on a grid.
 +  int min_reset_edges = 0;
++  logic close_grid = 1'b0;
 +  int reset_lag = 0;
 +  logic synchronizer_model = 1'b0;
 +
 +  initial begin
 +    if (!$value$plusargs("min_reset_edges=%d", min_reset_edges)) min_reset_edges = 0;
 +    synchronizer_model = $test$plusargs("synchronizer_model");
++    close_grid = $test$plusargs("close_grid");
 +  end
 +
    // Fill side
    logic offer_on;
    logic offer_busy;
-@@ -538,7 +552,7 @@
+@@ -538,7 +554,7 @@
      if (reset_request > 0 && !pin_low) begin
        rst_n = 1'b0;
        pin_low = 1'b1;
@@ -30,7 +32,7 @@
        reset_request = 0;
        reset_fall = cycle;
        resetting = 1'b1;
-@@ -552,6 +566,15 @@
+@@ -552,6 +568,15 @@
        end
      end
  
@@ -46,7 +48,7 @@
      // Tiles are in reset 10 cycles after the pin falls, whatever its length
      if (resetting && cycle == reset_fall + 10) begin
        clear_model();
-@@ -1311,6 +1334,9 @@
+@@ -1311,6 +1336,9 @@
  
        // Out-of-range reads are served without a fill, so none may meet the credit pulses below
        out_of_range_pct = 0;
@@ -56,7 +58,7 @@
        wait_cycles(20);
        reset_request = lengths[round];
        @(posedge clk);
-@@ -1524,6 +1550,7 @@
+@@ -1524,6 +1552,7 @@
      if (watchdog_cycles < cycle + RATIO_CASE_CYCLES) watchdog_cycles = cycle + RATIO_CASE_CYCLES;
      config_value = {16'd0, 8'(PE_CREDITS), 8'(depth)};
      reset_edges = (crossing >= 4) ? 3 : 1;
@@ -64,7 +66,7 @@
      problems = "";
      outcome = "";
      if (write_a) ratio_error_preset($sformatf("%s: ERROR preset", what));
-@@ -1608,7 +1635,7 @@
+@@ -1608,7 +1637,7 @@
  
        // ctrl_ack and ctrl_rdata low from the reset until B's acknowledge
        begin
@@ -73,7 +75,7 @@
          waited = 0;
          while (ctrl_ack !== 1'b1) begin
            if (ctrl_ack !== 1'b0 || ctrl_rdata !== '0) low_broken = 1'b1;
-@@ -1626,8 +1653,13 @@
+@@ -1626,8 +1655,13 @@
      // PLACEMENT
      if ((crossing <= 3 && edges != crossing) || (crossing >= 4 && edges < 4) ||
          (stop_edges >= 4 && edges != stop_edges) || ack_before_drop !== (crossing == 5)) begin
@@ -89,7 +91,43 @@
      end
  
      // HANDSHAKE
-@@ -1831,19 +1863,19 @@
+@@ -1747,6 +1781,7 @@
+     string outcome;
+     string times;
+     int resets;
++    int lead;
+     int current;
+     int waited;
+     int polls;
+@@ -1767,6 +1802,9 @@
+     logic [31:0] config_value;
+ 
+     resets = (third > 0) ? 3 : 2;
++    // With pulses longer than one edge the port leaves reset later, so the next request, the
++    // earliest acknowledge and the hand-over of ctrl_ack from one access to the next move with it
++    lead = (min_reset_edges > 1) ? min_reset_edges - 1 : 0;
+     what = $sformatf("ctrl close, clk %0.1f ns rising %0.2f ns after the first reset edge, resets %0d%s %s, %s last",
+                      tk, phase, second, (resets == 3) ? $sformatf(" and %0d", third) : "", "ctrl_clk cycles apart",
+                      march ? "March start" : "CONFIG read");
+@@ -1809,7 +1847,7 @@
+     edges[1] = edges[0] + second * tc;
+     edges[2] = edges[1] + third * tc;
+     for (int i = 0; i < resets; i++) begin
+-      earliest[i] = close_ack_earliest(edges[i] + 4.0 * tc, edges[0] + phase, tk, edges[0], tc);
++      earliest[i] = close_ack_earliest(edges[i] + (4.0 + lead) * tc, edges[0] + phase, tk, edges[0], tc);
+     end
+     @(posedge clk);
+     clk_rise_at = edges[0] + phase - tk * $floor((edges[0] + phase - $realtime - tk) / tk);
+@@ -1819,7 +1857,7 @@
+       // The master
+       begin
+         for (int i = 0; i < resets; i++) begin
+-          wait_until(edges[i] + 1.5 * tc);
++          wait_until(edges[i] + (1.5 + lead) * tc);
+           ctrl_we = write[i];
+           ctrl_addr = address[i];
+           ctrl_wdata = wdata[i];
+@@ -1831,24 +1869,24 @@
          end
        end
  
@@ -112,7 +150,51 @@
          current = 0;
          acked_here = 1'b0;
          waited = 0;
-@@ -2017,9 +2049,9 @@
+         forever begin
+-          if (current < resets - 1 && $realtime > edges[current + 1] + 2.0 * tc) begin
++          if (current < resets - 1 && $realtime > edges[current + 1] + (2.0 + lead) * tc) begin
+             current++;
+             acked_here = 1'b0;
+           end
+@@ -1944,12 +1982,37 @@
+     ctrl_period = 5.0;
+     $display("ctrl ratio close: clk 10 ns or 17.3 ns, ctrl_clk %0.2f ns, control resets 2 to 14 ctrl_clk cycles apart",
+              ctrl_period);
++    if (close_grid) begin
++      close_grid_set();
++      return;
++    end
+     for (int i = 0; i < CLOSE_CASES; i++) begin
+       close_case(periods[i], phases[i], seconds[i], thirds[i], 1'b0);
+       close_case(periods[i], phases[i], seconds[i], thirds[i], 1'b1);
+     end
+   endtask
+ 
++  // With +close_grid the close cases run on a grid in place of the seven placements: clk at 10,
++  // 17.3, 25 and 40 ns, each at four phases a quarter period apart, and three resets 5 to 24 and
++  // then 5 to 20 ctrl_clk cycles apart, every spacing, with a CONFIG read last. Four-edge pulses
++  // and a synchronizer that takes a change late move the spacings at which a fault bites, so the
++  // grid holds every spacing in those ranges rather than the placements worked out for one-edge
++  // pulses on RTL synchronizers.
++  task automatic close_grid_set();
++    real periods [4];
++    periods = '{10.0, 17.3, 25.0, 40.0};
++    $display("ctrl ratio close grid: clk 10, 17.3, 25 and 40 ns at four phases, resets 5 to 24 and 5 to 20 cycles apart");
++    for (int period = 0; period < 4; period++) begin
++      for (int phase = 0; phase < 4; phase++) begin
++        for (int second = 5; second <= 24; second++) begin
++          for (int third = 5; third <= 20; third++) begin
++            close_case(periods[period], periods[period] * (0.1 + 0.25 * phase), second, third, 1'b0);
++          end
++        end
++      end
++    end
++  endtask
++
+   // Control resets at the ratios set in ratios (bit 0 for 0.5, 1 for 1, 2 for
+   // 7.25, 3 for clk stopped, 4 for close resets) with the core quiet, then the
+   // run's clocks again
+@@ -2017,9 +2080,9 @@
        @(negedge ctrl_clk);
        ctrl_rst_n = 1'b0;
        ctrl_req = 1'b0;

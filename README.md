@@ -69,7 +69,7 @@ within 0.25 ps and 0.02 mW (`runs/control_flush.rst`).
 | synthesized cells (locked ceiling) | 64,000 tile, 56,000 top | 17,664 | 30,970 own | sign-off size |
 | die area (outline goal) | 7,352 um2 tile, 122,500 um2 top | 7,350.4 um2 | 122,488.8 um2 (349.984 um square) | sign-off goals |
 | control reset at any clock ratio | rules hold at 0.5, 1, 7.25, stopped | | every case passes; release 1.0 fails 8 at 0.5 and 1 | `make eco-bench` |
-| the same with a random synchronizer model | every run passes with four-edge resets | | 48 of 48 in seeds 1-4; three-edge resets fail in 4 of 4 | `make eco-bench-sync` |
+| the same with a random synchronizer model | every run passes with four-edge resets | | 48 of 48 in seeds 1-4; three-edge resets fail in 4 of 4; close reset grid 5,120 of 5,120 cases a seed with the model bounded to 1.5 ns, fault `flush_no_drain` caught in 4 of 4 | `make eco-bench-sync` |
 | cells added, nets routed again by the ECO | goals of the change | | 45 added (18 of the change), 0 moved or removed, 114 nets | sign-off frozen |
 
 Sign-off counts each SRAM at its placeholder Liberty view's power (about
@@ -105,7 +105,10 @@ Closed:
   released four `ctrl_clk` cycles after `ctrl_rst_n` fell (three before) and
   a core reset across two `clk` edges (any pulse before). The design and its
   layouts are unchanged (review rows E9 to E12,
-  `runs/synchronizer_model.rst`).
+  `runs/synchronizer_model.rst`). A grid of close control resets (every
+  spacing of 5 to 24 and 5 to 20 cycles, `clk` at 10 to 40 ns) passes in
+  every seed with the model bounded to changes within 1.5 ns of an edge, and
+  catches the fault `flush_no_drain` in every seed (E13, E14).
 
 Open and not checked:
 - The PE input window at the top is narrow: sign-off's hold at FF is +2.4 ps
@@ -120,11 +123,14 @@ Open and not checked:
   pulses of one and three edges and core reset pulses of one cycle, shorter
   than Interface now asks. The random synchronizer model runs on RTL only,
   shifts changes by whole edges and makes no unknowns; its `core_reset` run
-  needed a bench mend (E12) that the released bench lacks, and it caught
-  the close-reset fault `flush_no_drain` in only 1 of 8 seeds. A second
-  performance of a read is visible only to the bench's early-acknowledge
-  check; the close-reset cases need resets 10 to 14 cycles apart where the
-  review's random model failed at 1 to 8.
+  needed a bench mend (E12) that the released bench lacks. Its 12 runs
+  catch the close-reset fault `flush_no_drain` in only 1 of 8 seeds; the
+  close reset grid catches it in every seed, at a `ctrl_clk` of 5 ns only.
+  With the model unbounded (any change since the last edge taken late) the
+  grid fails 1 to 3 of 5,120 cases a seed on the patched RTL: two were traced
+  to late takes that the crossings' 0.69 ns bound rules out, the rest were
+  not traced (E14, listed by `make eco-bench-sync`). A second performance of
+  a read is visible only to the bench's early-acknowledge check.
 - DRC is checked on samples of windows (four draws a level on release 1.0's
   layouts, the union not measured; `runs/drc_coverage.rst`); the hand-off
   timing views carry the `func` mode only; the SRAM's timing and power views
