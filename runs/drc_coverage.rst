@@ -18,12 +18,27 @@ level              draw     result   windows checked      markers not judged (st
 ``operand_buffet`` seed 1  PASS     252 of 1,260 (20%)   190,887 in 13 rules
 ``operand_buffet`` seed 2  PASS     252 of 1,260 (20%)   188,312 in 13 rules
 ``operand_buffet`` seed 3  PASS     252 of 1,260 (20%)   188,083 in 13 rules
+ECO top            seed 1   PASS     252 of 1,260 (20%)   190,884 in 13 rules
+ECO top            seed 2   PASS     252 of 1,260 (20%)   188,316 in 13 rules
+ECO top            seed 3   PASS     252 of 1,260 (20%)   188,087 in 13 rules
 =================  =======  =======  ===================  =================================
+
+The ECO top (configuration ``operand_buffet_eco``) rows come from ``make
+eco-drc-seeds``: the same three seeds, each at four cores, on the ECO top
+rebuilt by ``make handoff eco-handoff`` in a checkout of ``d58c4d9``, whose
+layout scripts are those of release 1.1. Its default draw passed in the
+release runs (``runs/signoff_release_1_1.rst``). The three runs took about
+3,650 s each, side by side and beside other runs. The summary line::
+
+    drc-seeds: PASS, 3 runs read
 
 Each draw checks the share in the table. The runs do not name the windows
 they drew, so the share of the die covered by the four draws together was
 not measured: it lies between one draw's share and four times it (at most
-the whole die).
+the whole die). On the ECO top each seed's count of unjudged markers differs
+from the released top's by 3 or 4, which suggests that a seed draws the
+same windows on both tops (the dies are the same); as the runs do not name
+their windows, this was not confirmed.
 
 The deck's markers in rules that stock blocks break too (sign-off's list)
 are counted and not judged; the check passed in every draw.

@@ -109,8 +109,10 @@ What was not checked
   clock tree. It does not keep the netlist or logic (the function changes),
   the base layers (new cells) or any wiring layer; the supply straps on M8
   and M9, which the change does not touch, were not listed either.
-* The DRC of the ECO top is sign-off's sample of windows; the further draws
-  of ``make drc-seeds`` were run on release 1.0's layouts only.
+* The DRC of the ECO top is sign-off's sample of windows; in these runs the
+  further draws of ``make drc-seeds`` were run on release 1.0's layouts
+  only. Three further draws on the ECO top, after this release, passed
+  (``make eco-drc-seeds``, ``runs/drc_coverage.rst``).
 
 CI
 --

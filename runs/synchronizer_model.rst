@@ -63,7 +63,7 @@ grid, RTL synchronizers, ``flush_no_drain`` fails (12 cases)       fails (by han
 The rows marked by hand were run with the target's file lists and plus
 arguments (the last two with the RTL ``sync_2ff`` in place of the model),
 and are not part of the target. The grid rows come from ``make
-eco-bench-sync`` at the commit that added the grid. In seeds 1 to 4 the model took
+eco-bench-sync`` on the content of commit ``377c70e``. In seeds 1 to 4 the model took
 8,021 changes an edge late, and every control port synchronizer and the
 control reset synchronizer took some change late in every ``ctrl_reset`` run.
 Of the 216 ratio cases in those runs, 23 had their placement moved by the

@@ -132,7 +132,8 @@ Open and not checked:
   not traced (E14, listed by `make eco-bench-sync`). A second performance of
   a read is visible only to the bench's early-acknowledge check.
 - DRC is checked on samples of windows (four draws a level on release 1.0's
-  layouts, the union not measured; `runs/drc_coverage.rst`); the hand-off
+  layouts and four on the ECO top, a fifth of the die each, the union not
+  measured; `runs/drc_coverage.rst`); the hand-off
   timing views carry the `func` mode only; the SRAM's timing and power views
   are placeholders.
 
@@ -162,7 +163,8 @@ signed off.
   figures to `runs/signoff.csv`.
 - `make record-pictures` writes the small layout pictures in `runs/`.
 - `make drc-seeds` runs the sign-off DRC with three further draws of windows
-  at each level, after `make signoff`.
+  at each level, after `make signoff`, and `make eco-drc-seeds` the same on
+  the ECO top.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs, in four groups side by side: the lock comparison, the model's
