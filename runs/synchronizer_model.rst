@@ -102,8 +102,9 @@ The seven close reset placements were worked out for one-edge pulses on RTL
 synchronizers. With four-edge pulses they no longer reach E1: with the
 fault ``flush_no_drain`` planted, the seven alone (``+ratio=close``) passed
 in 8 of 8 seeds, both unbounded before the mend of E13 and bounded after it
-(by hand), and the whole ``ctrl_reset`` run failed in 1 of 8. The grid holds every spacing in its ranges, and catches
-the fault in every seed run (12 of 12) and with RTL synchronizers.
+(by hand), and the whole ``ctrl_reset`` run failed in 1 of 8. The grid
+holds every spacing in its ranges, and catches the fault in every seed run
+(12 of 12) and with RTL synchronizers.
 
 The grid first showed two things (Design review, E13 and E14). The model
 copy's close cases raised the next request while the four-edge pulse was
