@@ -137,7 +137,9 @@ nets_rerouted       114    at most 150: 27 of the change, the rest of
 ==================  =====  ==========================================
 
 Ports, pins, pin order, outline, placement and the clock tree (the seven new
-sinks excepted) are unchanged.
+sinks excepted) are unchanged. After release 1.1 the frozen table also keeps
+the layers V7 to M9, the supply grid above the signal layers, and the check
+passes with them (``runs/signoff_release_1_1.rst``).
 
 Timing and the PE window, before and after
 ------------------------------------------

@@ -105,14 +105,40 @@ tile's run of this checkout; the ECO top passes ``frozen`` (7 of 7) and
 What was not checked
 --------------------
 
-* The frozen table keeps ports, pins, pin order, outline, placement and the
-  clock tree. It does not keep the netlist or logic (the function changes),
-  the base layers (new cells) or any wiring layer; the supply straps on M8
-  and M9, which the change does not touch, were not listed either.
+* The frozen table of these runs keeps ports, pins, pin order, outline,
+  placement and the clock tree. It does not keep the netlist or logic (the
+  function changes), the base layers (new cells) or any wiring layer; the
+  supply straps on M8 and M9, which the change does not touch, were not
+  listed either. After this release the table also keeps the layers V7 to
+  M9, which carry only the supply grid; the full run of that configuration
+  passes (see below).
 * The DRC of the ECO top is sign-off's sample of windows; in these runs the
   further draws of ``make drc-seeds`` were run on release 1.0's layouts
   only. Three further draws on the ECO top, after this release, passed
   (``make eco-drc-seeds``, ``runs/drc_coverage.rst``).
+
+Frozen layers, after the release
+--------------------------------
+
+The ECO configuration's ``[frozen]`` table lists ``layers = ["V7", "M8",
+"V8", "M9"]``; M1 to M7 and their vias stay out, since the new cells and the
+rewired nets are routed there. One full run of the configuration (``signoff
+run signoff/operand_buffet_eco.toml -j 8``, beside no other run, 49 minutes)
+on the ECO top rebuilt by ``make handoff eco-handoff`` in a checkout of
+``d58c4d9`` with that table, after a tile run of the same checkout
+(``SIGNOFF PASS buffet_tile: 28 passed``)::
+
+    PASS  frozen       11 of 11 items passed, 292 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 229 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS operand_buffet_eco: 32 passed; not applicable: antenna, rebuilt
+
+All verdict lines are in ``runs/reports/eco_frozen_layers_signoff.txt``. A
+first full run of the same configuration stopped ``power`` and ``ir`` with
+an error, as it started before any tile run had written the report that
+both read (``make signoff`` runs the tile first); it was stopped and run
+again.
 
 CI
 --

@@ -16,10 +16,11 @@ gds = "$flow/operand_buffet_eco/final.gds"
 [frozen]
 start = "$flow/operand_buffet/eco.def"         # the database as DEF, which sign-off reads
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["u_ctrl_port.flush_drain$_DFFE_PP_", "u_ctrl_port.flush_req$_DFFE_PP_", "u_ctrl_port.u_flush_ack_sync.first_stage$_DFF_P_",
           "u_ctrl_port.u_flush_ack_sync.q$_DFF_P_", "u_ctrl_port.u_flush_sync.first_stage$_DFF_P_",
           "u_ctrl_port.u_flush_sync.q$_DFF_P_", "u_ctrl_port.flush_ack$_DFF_P_"]
-reason = "the seven new flops are new sinks of the two clock trees, four on ctrl_clk and three on clk, since the flush needs a synchronizer on each side; netlist and logic change with the function; base_layers and layers change where the new cells and the rewired nets are routed"
+reason = "the seven new flops are new sinks of the two clock trees, four on ctrl_clk and three on clk, since the flush needs a synchronizer on each side; netlist and logic change with the function; base_layers and the layers up to M7 change where the new cells and the rewired nets are routed, and V7 to M9 carry only the supply grid, which is kept"
 
 # GOALS OF THE CHANGE
 # The change itself adds 18 cells (seven flops, eleven gates) and routes 27 nets again. The

@@ -109,6 +109,9 @@ Closed:
   spacing of 5 to 24 and 5 to 20 cycles, `clk` at 10 to 40 ns) passes in
   every seed with the model bounded to changes within 1.5 ns of an edge, and
   catches the fault `flush_no_drain` in every seed (E13, E14).
+- After release 1.1, the ECO configuration's frozen table also keeps the
+  layers V7 to M9 (the supply grid); its full run gives SIGNOFF PASS with
+  32 checks (`runs/signoff_release_1_1.rst`, Frozen layers).
 
 Open and not checked:
 - The PE input window at the top is narrow: sign-off's hold at FF is +2.4 ps
