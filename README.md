@@ -46,7 +46,9 @@ clean checkout of `a0989f1`: the flow's reports, the sign-off runs of the
 tile and of the ECO top (reports in `runs/reports/release_1_1_signoff.txt`),
 `make eco-flat-timing`, `make eco-check-targets` and `make eco-ir-sum`.
 Bench figures come from the workload run of the ECO top's sign-off bench
-check. Figures that rest on the macro's typical-only timing view or its
+check. The rows on control resets come from `make eco-bench` and `make
+eco-bench-sync` (`runs/control_flush.rst`, `runs/synchronizer_model.rst`;
+the close reset grid on the content of commit `377c70e`). Figures that rest on the macro's typical-only timing view or its
 placeholder power are estimates. Release 1.0's top gives the same figures
 within 0.25 ps and 0.02 mW (`runs/control_flush.rst`).
 
