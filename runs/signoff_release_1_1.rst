@@ -155,3 +155,9 @@ steps after them in their groups did not run, and the other 17 passed.
 With those folders deleted (101 GB free), ``.ci/run`` on a fresh clone of
 ``548734e`` with an empty ``HOME`` gave 23 passed, 0 failed, in 15 minutes;
 the run's build folder took 5.6 GB.
+
+With the synchronizer model's step (``eco-bench-sync``) and its close reset
+grid added, ``.ci/run`` on a fresh clone of ``74543f9`` with an empty
+``HOME``, beside no other run: 24 passed, 0 failed, in 931 s; the slowest
+step was ``mutants-top`` (517 s), ``eco-bench-sync`` took 47 s, and the
+build folder took 5.6 GB.
