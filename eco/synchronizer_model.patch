@@ -95,7 +95,7 @@
      string outcome;
      string times;
      int resets;
-+    int lead;
++    int extra_edges;
      int current;
      int waited;
      int polls;
@@ -105,7 +105,7 @@
      resets = (third > 0) ? 3 : 2;
 +    // With pulses longer than one edge the port leaves reset later, so the next request, the
 +    // earliest acknowledge and the hand-over of ctrl_ack from one access to the next move with it
-+    lead = (min_reset_edges > 1) ? min_reset_edges - 1 : 0;
++    extra_edges = (min_reset_edges > 1) ? min_reset_edges - 1 : 0;
      what = $sformatf("ctrl close, clk %0.1f ns rising %0.2f ns after the first reset edge, resets %0d%s %s, %s last",
                       tk, phase, second, (resets == 3) ? $sformatf(" and %0d", third) : "", "ctrl_clk cycles apart",
                       march ? "March start" : "CONFIG read");
@@ -114,7 +114,7 @@
      edges[2] = edges[1] + third * tc;
      for (int i = 0; i < resets; i++) begin
 -      earliest[i] = close_ack_earliest(edges[i] + 4.0 * tc, edges[0] + phase, tk, edges[0], tc);
-+      earliest[i] = close_ack_earliest(edges[i] + (4.0 + lead) * tc, edges[0] + phase, tk, edges[0], tc);
++      earliest[i] = close_ack_earliest(edges[i] + (4.0 + extra_edges) * tc, edges[0] + phase, tk, edges[0], tc);
      end
      @(posedge clk);
      clk_rise_at = edges[0] + phase - tk * $floor((edges[0] + phase - $realtime - tk) / tk);
@@ -123,7 +123,7 @@
        begin
          for (int i = 0; i < resets; i++) begin
 -          wait_until(edges[i] + 1.5 * tc);
-+          wait_until(edges[i] + (1.5 + lead) * tc);
++          wait_until(edges[i] + (1.5 + extra_edges) * tc);
            ctrl_we = write[i];
            ctrl_addr = address[i];
            ctrl_wdata = wdata[i];
@@ -152,7 +152,7 @@
          waited = 0;
          forever begin
 -          if (current < resets - 1 && $realtime > edges[current + 1] + 2.0 * tc) begin
-+          if (current < resets - 1 && $realtime > edges[current + 1] + (2.0 + lead) * tc) begin
++          if (current < resets - 1 && $realtime > edges[current + 1] + (2.0 + extra_edges) * tc) begin
              current++;
              acked_here = 1'b0;
            end
