@@ -30,7 +30,7 @@ the project's own checks on both tops among them
 `signoff run --release` gives SIGNOFF PASS at all three (28, 31 and 32
 checks, with `lock`, `levels`, `record`, `frozen` and `faults` compared).
 CI (`.ci/run`, empty `HOME`, fresh clone) passes 24 of 24 steps on
-`74543f9`, in 16 minutes and 5.6 GB of build folder; the landing run of
+`3825084`, in 16 minutes and 5.6 GB of build folder; the landing run of
 `548734e` failed for a full disk on the host (`runs/signoff_release_1_1.rst`).
 
 **Release 1.0** is commit `965be64` (layouts of `dad34a6`, tile run t17, top
