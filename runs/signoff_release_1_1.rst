@@ -161,3 +161,5 @@ grid added, ``.ci/run`` on a fresh clone of ``74543f9`` with an empty
 ``HOME``, beside no other run: 24 passed, 0 failed, in 931 s; the slowest
 step was ``mutants-top`` (517 s), ``eco-bench-sync`` took 47 s, and the
 build folder took 5.6 GB.
+After a rename in the model's patch, the same on a fresh clone of
+``3825084``: 24 passed, 0 failed, in 929 s (``eco-bench-sync`` 41 s).
