@@ -162,7 +162,9 @@ cell area                  8,296.95 um2      8,301.95 um2
 Flat timing of both levels (``make flat-timing`` and ``make
 eco-flat-timing``): setup at SS +3.17 ps before, +2.92 ps after; hold at FF
 +2.51 ps both; insertion 569.6 and 377.7 ps and block skew 67.7 and 75.3 ps
-both; tile skew at most 51.5 ps both.
+both; tile skew at most 51.5 ps both. In every timing and power figure of the
+table of targets and results, the released top is within 0.25 ps and 0.02 mW
+of the ECO top.
 
 The PE input window at ``u_tile_4`` and ``u_tile_3``, first from the flow's
 PE report (``make flow-pe-report`` and ``make eco-pe-report``, one corner a

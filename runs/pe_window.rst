@@ -60,7 +60,7 @@ stage, with its hold margin of 5 ps, repaired none of them. The item stays
 in signoff/pending.
 
 Third attempt: the flow's reading of the window
-----------------------------------------------
+-----------------------------------------------
 
 The 12 ps between the flow and sign-off came from two places, found by timing
 the same layout (``3c58088`` rebuilt) in one-corner sessions of the layout
@@ -132,3 +132,14 @@ u_tile_3   shift  286.7 / 277.9 (+8.7)         3565.2 / 10124.2 (+6559.0)
 Sign-off's ``slack`` check on the same layouts (``--only slack``) passes:
 setup +2.3 ps at SS and hold +2.3 ps at FF over the whole top, in both modes.
 The whole run is in ``signoff_release.rst``.
+
+After release 1.1
+-----------------
+
+On the ECO top sign-off reads +2.4 ps hold at FF and +2.3 ps setup at SS, so
+the window stays narrow and is listed as open. The port budgets' reference
+register is the one nearest the mean ``clk`` arrival, so it is picked anew
+whenever the ``clk`` sinks change. The ECO's seven new sinks made the flow
+pick another register, and the flow's PE report then read the setup side
+0.4 ps lower while sign-off read it 0.1 ps higher (Functional ECO: control
+reset flush, section Timing and the PE window, before and after).

@@ -91,3 +91,8 @@ e1 is the functional ECO of release 1.1 (``control_flush.rst``): the control
 reset flush made in place on r22's database after its ECO stage, then r22's
 ECO and final stages on it, in ``build/flow/operand_buffet_eco/``. The
 release 1.1 checkout rebuilt t17, r22 and e1 with the same DEF, bit for bit.
+
+The releases are recorded in ``signoff_release.rst`` and
+``signoff_release_1_1.rst``, the latter with its CI runs.
+The reset rules corrected after release 1.1 are in ``synchronizer_model.rst``,
+and the further DRC draws of both releases in ``drc_coverage.rst``.

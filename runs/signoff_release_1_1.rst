@@ -101,6 +101,7 @@ tile's run of this checkout; the ECO top passes ``frozen`` (7 of 7) and
 ``faults`` (3 of 3: the stuck SRAM bit, ``flush_skipped`` and
 ``flush_no_drain``). The runs took 24 minutes (tile, ``-j 4``), 71 and 78 minutes
 (the two tops, ``-j 5``, beside a CI run for part of the time).
+``signoff/pending`` is empty at ``9115006``.
 
 What was not checked
 --------------------
