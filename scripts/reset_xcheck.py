@@ -54,7 +54,7 @@ def netlist_list(args):
     write_list(args.out, files + args.models + ["sim/fakeram_256x128.sv", BENCH])
 
 
-# The kit models RVT cells only, so each LVT cell runs as its RVT twin
+# The kit models RVT cells only, so each LVT and SLVT cell runs as its RVT twin
 def lvt_models(args):
     lines = []
     for model in args.models:
@@ -63,12 +63,13 @@ def lvt_models(args):
             name, ports, body = match.group(1), match.group(3), match.group(4)
             declarations = re.findall(r"^\s*((?:input|output)\s[^;]*;)", body, re.M)
             port_list = [port.strip() for port in ports.split(",")] if ports else []
-            lines.append(f"module {name}_ASAP7_75t_L" + (f" ({', '.join(port_list)});" if port_list else ";"))
-            lines.extend(f"  {declaration}" for declaration in declarations)
-            if port_list:
-                connections = ", ".join(f".{port}({port})" for port in port_list)
-                lines.append(f"  {name}_ASAP7_75t_R twin ({connections});")
-            lines.append("endmodule\n")
+            for suffix in ("L", "SL"):
+                lines.append(f"module {name}_ASAP7_75t_{suffix}" + (f" ({', '.join(port_list)});" if port_list else ";"))
+                lines.extend(f"  {declaration}" for declaration in declarations)
+                if port_list:
+                    connections = ", ".join(f".{port}({port})" for port in port_list)
+                    lines.append(f"  {name}_ASAP7_75t_R twin ({connections});")
+                lines.append("endmodule\n")
     write_list(args.out, lines)
 
 
