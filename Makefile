@@ -5,10 +5,12 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include verify/gates.mk
 include model/murphi/model.mk
 include verify.mk
 include checks.mk
 include eco/eco.mk
+include flow/views.mk
 
 PYTHON ?= python3
 LEVELS := buffet_tile operand_buffet

@@ -37,7 +37,7 @@ check-targets:
 # Both levels' abstracts and timing views, read as the level above reads them. The views are not
 # prerequisites, so a missing view fails the check instead of starting the flow.
 READ_VIEWS := $(foreach level,buffet_tile operand_buffet,$(FLOW_ROOT)/$(level)/views/$(level).lef \
-	$(foreach tag,$(VIEW_CORNERS),$(FLOW_ROOT)/$(level)/views/$(level)_$(tag).lib))
+	$(foreach tag,$(VIEW_CORNERS),$(FLOW_ROOT)/$(level)/views/$(level)_$(tag).lib $(FLOW_ROOT)/$(level)/views/$(level)_shift_$(tag).lib))
 
 read-views:
 	$(PYTHON) scripts/read_views.py $(READ_VIEWS) --out build/read_views.txt
@@ -84,6 +84,8 @@ check-demo: $(CHECKS_ROOT)/flat_timing_SS.rpt $(CHECKS_ROOT)/flat_timing_FF.rpt
 		$(CHECKS_ROOT)/flat_timing_FF.rpt > $(DEMO_ROOT)/flat_timing_FF_noref.rpt
 	awk '/^    pin\("fill_valid"\) \{/ { skip = 1 } skip && /^    \}$$/ { skip = 0; next } !skip' \
 		$(FLOW_ROOT)/buffet_tile/views/buffet_tile_SS.lib > $(DEMO_ROOT)/buffet_tile_SS.lib
+	awk '/^    pin\("scan_in\[4\]"\) \{/ { skip = 1 } skip && /^    \}$$/ { skip = 0; next } !skip' \
+		$(FLOW_ROOT)/buffet_tile/views/buffet_tile_shift_SS.lib > $(DEMO_ROOT)/buffet_tile_shift_SS.lib
 	printf '%s\n' "signoff demo: demo_level (block, asap7)" "FAIL  drc          2 of 3 items passed, 1 s" \
 		"        note: the deck ran on 36 of the die's 77 windows; --seed draws others" > $(DEMO_ROOT)/drc_demo_s1.log
 	@status=0; \
@@ -102,6 +104,9 @@ check-demo: $(CHECKS_ROOT)/flat_timing_SS.rpt $(CHECKS_ROOT)/flat_timing_FF.rpt
 		--json $(DEMO_ROOT)/flat_timing_noref.json) \
 	$(call expect_fail,drc-seeds,demo_level seed 1: drc FAIL,$(PYTHON) scripts/drc_seeds.py $(DEMO_ROOT)/drc_demo_s1) \
 	$(call expect_fail,record-rows,record rows of demo_level,$(PYTHON) scripts/record_rows.py buffet_tile demo_level) \
+	$(call expect_fail,read-shift-views,scan_in\[4\],$(PYTHON) scripts/read_views.py \
+		$(FLOW_ROOT)/buffet_tile/views/buffet_tile.lef $(FLOW_ROOT)/buffet_tile/views/buffet_tile_SS.lib \
+		$(DEMO_ROOT)/buffet_tile_shift_SS.lib) \
 	$(call expect_fail,read-views,fill_valid,$(PYTHON) scripts/read_views.py \
 		$(FLOW_ROOT)/buffet_tile/views/buffet_tile.lef $(DEMO_ROOT)/buffet_tile_SS.lib) \
 	if [ $$status -eq 0 ]; then echo "check-demo: PASS, every check failed on its bad input"; \

@@ -175,8 +175,10 @@ eco-reset-xcheck-gates:
 
 eco-read-views:
 	$(PYTHON) scripts/read_views.py $(FLOW_ROOT)/buffet_tile/views/buffet_tile.lef \
-		$(foreach tag,$(VIEW_CORNERS),$(FLOW_ROOT)/buffet_tile/views/buffet_tile_$(tag).lib) \
-		$(ECO_FLOW)/views/operand_buffet.lef $(foreach tag,$(VIEW_CORNERS),$(ECO_FLOW)/views/operand_buffet_$(tag).lib) \
+		$(foreach tag,$(VIEW_CORNERS),$(FLOW_ROOT)/buffet_tile/views/buffet_tile_$(tag).lib \
+			$(FLOW_ROOT)/buffet_tile/views/buffet_tile_shift_$(tag).lib) \
+		$(ECO_FLOW)/views/operand_buffet.lef $(foreach tag,$(VIEW_CORNERS),$(ECO_FLOW)/views/operand_buffet_$(tag).lib \
+			$(ECO_FLOW)/views/operand_buffet_shift_$(tag).lib) \
 		--out $(ECO_CHECKS)/read_views.txt
 
 # The ECO top against the patched RTL, the tile and the macros compared at their pins

@@ -11,6 +11,10 @@ SETUP_TYPES = ("setup_rising", "setup_falling")
 HOLD_TYPES = ("hold_rising", "hold_falling")
 OUTPUT_TYPES = ("rising_edge", "falling_edge")
 POWER_USES = ("POWER", "GROUND")
+DELAY_TABLES = ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")
+SHIFT = "shift_"            # a shift view's library is MACRO_shift_TAG
+SCAN_ENABLE = "scan_en"
+SCAN_PORTS = ("scan_in", "scan_out")
 
 
 class Failure(Exception):
@@ -290,7 +294,20 @@ def expand(name):
     return [f"{base}[{bit}]" for bit in range(first, last + step, step)]
 
 
-def count_timing(group, bits, arcs, early, related, kinds):
+# The first entry of each delay or constraint table of an arc, at the least transition and load
+def first_entries(timing, kind, group):
+    entries = {}
+    for table in timing.groups:
+        if table.kind not in DELAY_TABLES:
+            continue
+        try:
+            entries[table.kind] = float(table.complex["values"][0][0].split(",")[0])
+        except (KeyError, IndexError, ValueError):
+            raise Failure(f"table {table.kind} of a {kind} arc of {group.kind} {group.name()} has no values")
+    return entries
+
+
+def count_timing(group, bits, arcs, early, related, kinds, entries):
     for timing in group.children("timing"):
         kind = timing.attributes.get("timing_type", "combinational")
         sources = timing.attributes.get("related_pin", "").split()
@@ -298,8 +315,10 @@ def count_timing(group, bits, arcs, early, related, kinds):
             raise Failure(f"a {kind} arc of {group.kind} {group.name()} has no related_pin")
         sources = sources or [group.name()]
         arcs[kind] += len(sources) * len(bits)
+        firsts = first_entries(timing, kind, group)
         for name in bits:
             kinds[name].add(kind)
+            entries[name] += [(kind, source, "sdf_cond" in timing.attributes, firsts) for source in sources]
         if "sdf_cond" in timing.attributes:
             early[kind] += len(sources) * len(bits)
         related.update(sources)
@@ -313,23 +332,25 @@ def read_liberty(path):
     cell = cells[0]
 
     # PINS
-    pins = {}
-    arcs, early, related, kinds = Counter(), Counter(), set(), defaultdict(set)
+    pins, clocks = {}, set()
+    arcs, early, related, kinds, entries = Counter(), Counter(), set(), defaultdict(set), defaultdict(list)
     for pin in cell.children("pin"):
         for name in expand(pin.name()):
             pins[name] = pin.attributes.get("direction")
-        count_timing(pin, expand(pin.name()), arcs, early, related, kinds)
+            if pin.attributes.get("clock") == "true":
+                clocks.add(name)
+        count_timing(pin, expand(pin.name()), arcs, early, related, kinds, entries)
     for bus in cell.children("bus"):
         bits = bus_bits(library, bus)
         if not bits:
             raise Failure(f"bus {bus.name()} of {path} has no bits")
         for name in bits:
             pins[name] = bus.attributes.get("direction")
-        count_timing(bus, sorted(bits), arcs, early, related, kinds)
+        count_timing(bus, sorted(bits), arcs, early, related, kinds, entries)
         for member in bus.children("pin"):
             for name in expand(member.name()):
                 pins[name] = member.attributes.get("direction", pins[name])
-            count_timing(member, expand(member.name()), arcs, early, related, kinds)
+            count_timing(member, expand(member.name()), arcs, early, related, kinds, entries)
     missing_direction = sorted(name for name, direction in pins.items() if direction is None)
     if missing_direction:
         raise Failure(f"{path}: no direction for {', '.join(missing_direction[:5])}")
@@ -353,6 +374,8 @@ def read_liberty(path):
         "arcs": arcs,
         "early": early,
         "kinds": kinds,
+        "entries": entries,
+        "clocks": sorted(clocks),
     }
 
 
@@ -366,6 +389,87 @@ def table(rows, header):
                  for column, (value, width) in enumerate(zip(row, widths))]
         lines.append("    " + "  ".join(cells).rstrip())
     return lines
+
+
+# SHIFT VIEWS
+
+def clocks_of(entries, kinds):
+    return {source for kind, source, early, firsts in entries if kind in kinds}
+
+
+# A shift view is timed with scan_en held by case analysis, so scan_en has no arc. Each chain's
+# ends are timed from one clock, the same as in the func view of that corner.
+def check_shift_view(path, view, func, fail):
+    entries = view["entries"]
+    if SCAN_ENABLE not in view["pins"]:
+        fail(f"{path}: no {SCAN_ENABLE} pin")
+    elif entries[SCAN_ENABLE]:
+        kinds = sorted({entry[0] for entry in entries[SCAN_ENABLE]})
+        fail(f"{path}: {SCAN_ENABLE} has {', '.join(kinds)} arcs, so it was not held in this view")
+
+    # CLOCKS
+    if not view["clocks"]:
+        fail(f"{path}: no clock pins")
+    for clock in view["clocks"]:
+        for family, kinds in (("setup", SETUP_TYPES), ("hold", HOLD_TYPES), ("clock to output", OUTPUT_TYPES)):
+            if not any(clock in clocks_of(pin_entries, kinds) for pin_entries in entries.values()):
+                fail(f"{path}: no {family} arc related to {clock}")
+
+    # CHAINS
+    chains = sorted({int(found.group(2)) for found in (re.fullmatch(r"(\w+)\[(\d+)\]", name) for name in view["pins"])
+                     if found and found.group(1) in SCAN_PORTS})
+    if not chains:
+        fail(f"{path}: no scan ports")
+    problems = defaultdict(list)
+    for chain in chains:
+        scan_in, scan_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
+        if scan_in not in view["pins"] or scan_out not in view["pins"]:
+            problems["chains with one end only"].append(f"chain {chain}")
+            continue
+        setup = clocks_of(entries[scan_in], SETUP_TYPES)
+        hold = clocks_of(entries[scan_in], HOLD_TYPES)
+        output = clocks_of(entries[scan_out], OUTPUT_TYPES)
+        for label, name, found in (("scan inputs without a setup arc", scan_in, setup),
+                                   ("scan inputs without a hold arc", scan_in, hold),
+                                   ("scan outputs without a clock to output arc", scan_out, output)):
+            if not found:
+                problems[label].append(name)
+        clocks = setup | hold | output
+        if len(clocks) > 1 or not clocks <= set(view["clocks"]):
+            problems["chains timed from more than one clock or from a pin that is no clock"].append(f"chain {chain}")
+        elif func and clocks and clocks != clocks_of(func["entries"][scan_out], OUTPUT_TYPES):
+            problems["chains on another clock than in the func view"].append(f"chain {chain}")
+    for label, names in problems.items():
+        fail(f"{path}: {label} ({len(names)}): {', '.join(names[:10])}")
+
+
+def scan_arc_rows(views):
+    found = defaultdict(dict)
+    for tag, (path, view) in views.items():
+        values = defaultdict(list)
+        for name, pin_entries in view["entries"].items():
+            port = name.split("[")[0]
+            if port not in SCAN_PORTS and name not in view["clocks"]:
+                continue
+            for kind, source, early, firsts in pin_entries:
+                if not firsts:
+                    continue
+                pick = min if early or kind == "min_clock_tree_path" else max
+                label = " ".join([port, kind] + ([source] if source != name else []) + (["early"] if early else []))
+                values[label].append(pick(firsts.values()))
+        for label, numbers in values.items():
+            found[label][tag] = (min(numbers), max(numbers), len(numbers))
+
+    def cell(span):
+        if span is None:
+            return "-"
+        low, high, count = span
+        text = f"{low:.1f}" if low == high else f"{low:.1f} to {high:.1f}"
+        return text + (f" ({count})" if count > 1 else "")
+
+    order = {port: index for index, port in enumerate(SCAN_PORTS)}
+    labels = sorted(found, key=lambda label: (order.get(label.split()[0], len(order)), label))
+    return [[label] + [cell(found[label].get(tag)) for tag in views] for label in labels]
 
 
 def check_level(lef_path, liberty_paths, say, fail):
@@ -480,6 +584,13 @@ def check_level(lef_path, liberty_paths, say, fail):
             fail(f"{path}: pg_pins {', '.join(sorted(view['pg_pins']))} against the abstract's "
                  f"{', '.join(sorted(power))}")
 
+    for tag, (path, view) in views.items():
+        if tag.startswith(SHIFT):
+            func = views.get(tag[len(SHIFT):])
+            check_shift_view(path, view, func[1] if func else None, fail)
+        elif SHIFT + tag not in views:
+            fail(f"{macro['name']}: no shift view at {tag}")
+
     if views:
         tags = list(views)
         kinds = sorted(set().union(*(view["arcs"] for path, view in views.values())))
@@ -489,6 +600,10 @@ def check_level(lef_path, liberty_paths, say, fail):
                                  for tag in tags])
         say(f"{macro['name']}: timing arcs by timing_type, those with an sdf_cond in parentheses")
         for line in table(rows, ["timing_type"] + tags):
+            say(line)
+        say(f"{macro['name']}: arcs of the scan ports and clock pins, first table entry in ps, the later of rise and "
+            "fall (the earlier for early arcs), least to most over the bits (count)")
+        for line in table(scan_arc_rows(views), ["arc"] + tags):
             say(line)
 
 
