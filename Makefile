@@ -11,6 +11,7 @@ include verify.mk
 include checks.mk
 include eco/eco.mk
 include flow/views.mk
+include flow/respin.mk
 
 PYTHON ?= python3
 LEVELS := buffet_tile operand_buffet

@@ -132,7 +132,7 @@ First review
      - The first synthesis sets ``CHILD_DEPTH`` and corrects the planned
        sizes. The clock trunk is designed.
      - first synthesis (plan, Sizes); the top's tree (insertion 569.6 ps at
-       SS in flat timing on the layouts of ``dad34a6``, plan, Clock trees)
+       SS in flat timing on the layouts of ``dad34a6``, plan, Clocking)
 
 Second reading
 --------------

@@ -303,34 +303,106 @@ its PE edge north. The south row (``u_tile_4`` to ``u_tile_7``) is mirrored
 * Inside a tile, four child columns of w/4, with the fill lane entering at the
   spine edge and the read multiplexers and PE pins at the outer edge.
 
-Clock trees
------------
+Clocking
+--------
 
 The tile's tree is built from LVT buffers and reaches its flip-flops in 233 to
-284 ps with 51 ps of skew (run t12). The top's tree is a locked trunk of
-``BUFx16f`` LVT buffers from the southwest clock pin to the die centre, then an
-H-tree to the four tile columns, each node feeding the north and the south
-tile, on a rule of double width and spacing. The register tree of the top's
-own flip-flops is built first and delayed by a short buffer chain, so that its
-mean lands 35 ps ahead of the middle of the tiles' window. Each SRAM has a
-clock buffer of its own beside its pin. Across the block the insertion is at
-most 556 ps and the skew 69 ps in the flow's report (run r13). In flat
-timing (``make flat-timing`` on the layouts of ``dad34a6``, runs t17 and r22)
-the insertion is 569.6 ps at SS and 377.7 ps at FF, the skew across the block
-67.7 ps at SS and 75.3 ps at FF, and at most 51.5 ps inside a tile.
+284 ps with 51 ps of skew (run t12). The top's ``clk`` enters at the
+southwest corner and runs on a locked trunk of four LVT ``BUFx16f`` buffers to
+the centre node in the spine, on a rule of double width and spacing. From the
+centre node two branches leave:
 
-The PE inputs set that balance. They pass the top through port buffers only,
-so their hold at FF depends on how far the tiles' clock pins lag the top's own
-registers, while the tile's offset decode uses nearly all of its 300 ps at SS.
-The tile pads its own short PE paths for 45 ps (its sign-off bar is 30 ps
-early), and the top's tree is placed so that the remaining window fits. The
-window is narrow because the tiles' flip-flops lag the top's own by 33.8 ps
-at FF but only 17.1 ps at SS (flat timing on ``3c58088``): the top's register
-branch is mostly cells, the tiles' branch partly long wires. The top's ECO
-stage pads the PE inputs to a hold margin of 17 ps at FF, which covers the
-flow's gap to sign-off, within the setup they have at SS. In sign-off on the
-layouts of ``dad34a6`` the top's setup is +2.3 ps and its hold +2.3 ps; see
-``runs/pe_window.rst``.
+* The tiles' branch, an H-tree of LVT ``BUFx16f`` buffers: two half nodes in
+  the band under the macros, four column nodes on the spine's centre line,
+  and from each column node one wire to the clock pins of its north and south
+  tile. The centre node stands 10 um west of the middle between the half
+  nodes, because the west columns span 80 um and the east ones 74 um, and on
+  the first routed layout the west tiles' pins came 6.5 ps (SS) and 4.9 ps
+  (FF) late.
+* The register branch, a chain of six SLVT buffers (five ``BUFx4`` and one
+  ``BUFx2``), an LVT ``BUFx16f`` root and the register tree that the tree
+  builder makes from SLVT ``BUFx4``, ``BUFx8`` and ``BUFx12``. Each SRAM gets
+  a buffer of its own beside its clock pin, fed as the nearest leaf of the
+  register tree.
+
+``ctrl_clk`` enters beside ``clk`` and has a tree of its own for the 50 flops
+of the control port's ``ctrl_clk`` side. In ``shift`` both clocks run at
+100 MHz on the same trees, so the shift window is the func window at hold and
+keeps more than 6 ns of setup (the flow's PE report).
+
+The PE inputs set the balance between the two branches. They pass the top
+through port buffers only, and sign-off times them from the reference register
+of the port budgets (the top's flip-flop nearest the mean ``clk`` arrival,
+picked anew at each corner) to the tiles' clock pins. Both clock paths are
+derated, and no common path is credited to an input path. Setup at SS
+therefore grows with the tiles' lag behind the reference, and hold at FF
+shrinks with it, so the window holds at both ends only if the lag is nearly
+the same at SS and at FF. The tile pads its own short PE paths for 45 ps, and
+the top pads the PE inputs only where they miss hold outright, since a pad
+buffer costs about 30 ps of setup at SS for 14 ps of hold at FF.
+
+Release 1.1 missed this. Its register branch was LVT cells alone (a chain of
+three ``BUFx4``, the root and an LVT tree), which slow down more from FF to SS
+than the tiles' branch, whose H-tree wires do not slow down at all. We kept
+the register branch as cells and gave it SLVT buffers, which slow down less
+from FF to SS than LVT ones (1.5 to 1.7 times against 1.6 to 1.9 in the kit's
+tables at our loads). The table gives the paths from the centre node to a
+flop at the tile's mean arrival and to the reference register, timed flat
+(both levels' netlists and parasitics, ``flow/clock_branches.tcl``). Release
+1.1 is the layout of ``9115006``; the respin is the layout described here.
+
+==============================  ======  ==============  ==============  ===========
+path from the centre node       corner  cells (ps)      wires (ps)      SS over FF
+==============================  ======  ==============  ==============  ===========
+release 1.1, tiles' branch      SS      282.3 (77%)     84.8 (23%)      1.57
+                                FF      161.6 (69%)     72.1 (31%)
+release 1.1, register branch    SS      323.3 (93%)     25.4 (7%)       1.75
+                                FF      171.4 (86%)     27.4 (14%)
+respin, tiles' branch           SS      298.9 (80%)     76.3 (20%)      1.55
+                                FF      164.4 (68%)     77.3 (32%)
+respin, register branch         SS      340.2 (94%)     21.2 (6%)       1.66
+                                FF      197.9 (91%)     20.2 (9%)
+==============================  ======  ==============  ==============  ===========
+
+The trunk ahead of the centre node is shared: 131.9 ps of cells and 42.2 ps of
+wire at SS, 74.0 and 41.6 ps at FF, on both layouts within 5 ps. The lag of
+the tiles' flip-flops (their mean) behind the reference register is:
+
+==========  =======  ========  ========  ==========
+tile        layout   SS (ps)   FF (ps)   FF - SS
+==========  =======  ========  ========  ==========
+u_tile_4    1.1      18.4      34.9      16.5
+u_tile_4    respin   13.8      23.5      9.7
+u_tile_3    1.1      14.5      33.1      18.7
+u_tile_3    respin   11.9      22.7      10.8
+==========  =======  ========  ========  ==========
+
+We also weighed:
+
+* Repeaters in the H-tree, so that both branches are cell-dominated. One more
+  ``BUFx16f`` level before the tiles' pins adds about 38 ps at SS and 21 ps at
+  FF, the same spread as the register branch, but the register branch must
+  then gain the same delay at both corners to keep the mean, which only wire
+  gives: about 150 um of double-width clock wire in the spine's congested
+  centre, 8 or 16 more clock buffers, and 30 to 40 ps more insertion.
+* The top's registers fed from taps of the H-tree beside the tiles. The
+  register tree would share the half and column nodes, but sign-off credits
+  no common path to the PE inputs, and the measured pieces put the tiles
+  5 to 10 ps ahead of the reference with no chain at all. The tree would have
+  to be 25 to 30 ps faster and split into four trees, one for each column
+  node, balanced against each other.
+* Both cost more insertion, clock power and spine tracks than SLVT cells in
+  the register branch, which change no wire. The respin's register tree has
+  101 leaf buffers against 175, and its SLVT buffers are barred from every
+  other use (``settings(dont_use)``), so repair keeps to RVT and LVT.
+
+The chain is not left to the estimate made at the tree stage: on four routed
+layouts that estimate put the lag 10 to 13 ps off at SS. The chain is given
+outright in the settings, as measured on the routed layout with the flow's
+PE report and sign-off's ``slack`` check. The window expected at both ends
+and the one measured are in ``runs/pe_window.rst``. Across the block the
+insertion is at most 573 ps at SS, within the 650 ps limit, and the top's own
+flops spread over 28.8 ps.
 
 Scan chains
 -----------
@@ -344,6 +416,116 @@ through the tiles, 11 of 1,055 to 1,056 flip-flops on ``clk`` and one of 50 on
 chain 72 (1,058) and four to chain 83 (54). The kit's scan flip-flop has only
 an inverting output, so every chain inverts at each stage, which the shift
 test counts.
+
+Spare cells
+-----------
+
+The respin's top carries spare cells, so that a later functional fix can be
+made in the metal layers alone, with every cell of the base layers keeping its
+master and its place (sign-off's frozen check with ``base_layers``). The tile
+gets none.
+
+We size them from the control reset flush of release 1.1, which took seven
+scan flip-flops and eleven gates (INV, AO21, AOI211, AND3 and AND4) from the
+full library (Functional ECO: control reset flush, In the layout). Built from
+the spare kinds below, its three- and four-input gates take two cells each,
+about 18 gates in all. The control port gets room for one fix of that size,
+with a flip-flop and two gates in hand. The spine and the fill port run on
+``clk`` alone, so a fix there needs no synchronizer, and each gets four
+flip-flops and 16 gates.
+
+=====  ================================================  ==============  =====  =====  ==========
+group  placed among                                      centroid (um)   gates  flops  gates' Vt
+=====  ================================================  ==============  =====  =====  ==========
+spine  ``u_retire.free_credit``, ``u_retire.pending``,   (192.9, 224.5)  16     4      LVT
+       ``u_retire.has_pending``,
+       ``u_drain.free_entries``, ``u_drain.has_free``,
+       ``u_multicast.fill_valid``
+ctrl   every cell of ``u_ctrl_port``                     (65.8, 231.4)   20     8      RVT
+fill   ``u_fill_port.held``, ``u_fill_port.gbuf_ready``  (81.9, 233.2)   16     4      LVT
+=====  ================================================  ==============  =====  =====  ==========
+
+* spine: the spine credit register and the two sets of counters that count
+  the credits down (pending credits in ``retire``, free entries in
+  ``drain``) meet the multicast valid register in the spine's north band at
+  the die's centre.
+* ctrl: the port has a ``ctrl_clk`` side (x = 0 to 60 um) and a ``clk`` side
+  near x = 135 um, so its spares spread over the whole port.
+* fill: the occupancy count and the ready register. The rest of the port is
+  the 256-bit fill register in the west margin, which holds data only, and
+  the tail pointer beside the banks.
+
+==========  ==================  =====  ====  ====
+kind        cell                spine  ctrl  fill
+==========  ==================  =====  ====  ====
+flop        ``SDFHx1`` (RVT)    4      8     4
+nand2       ``NAND2x1``         3      3     3
+nor2        ``NOR2x1``          3      3     3
+inv         ``INVx1``           2      3     2
+buf         ``BUFx2``           1      2     1
+aoi21       ``AOI21x1``         2      2     2
+oai21       ``OAI21x1``         2      2     2
+aoi22       ``AOI22x1``         0      1     0
+ao22        ``AO22x1``          1      2     1
+xor2        ``XOR2x1``          2      2     2
+tie         ``TIELOx1`` (RVT)   20     28    20
+==========  ==================  =====  ====  ====
+
+* The kit has no multiplexer cell, so an AO22 with an inverter on the select
+  stands in for one. Each gate takes the smallest size that the flow does not
+  bar.
+* A metal-only fix cannot change a cell's threshold voltage. The spine's
+  spares sit by the retire decision with its arriving credits, one of the
+  binding paths, and the fill port's by the 280 ps ``gbuf_*`` budgets, so
+  their gates are LVT. The control port runs at 200 MHz and takes RVT. The
+  flip-flops are RVT, the only sequential library.
+* Each spare has a tie cell of its own beside it, which holds every input low
+  (on a flip-flop D, SE, SI and CLK). Outputs are left open. A fix frees a
+  spare by cutting its one short tie net, and the other spares stay tied.
+* No spare flip-flop is clocked or on a scan chain, so the clock trees and
+  the chains stay as released until a fix uses one. The fix then adds it to
+  the nearest leaf of its clock and to a chain.
+
+``flow/spare_cells.tcl`` makes them in the placement stage, after the chains
+are stitched and before the first detailed placement, from
+``settings(spare_masters)`` and ``settings(spare_cells)``. A level without
+these settings gets no spares. For each group the script takes the box that
+holds the middle 80% of the group's cells in x and in y (at least 10 um a
+side), lays a grid of about one point a spare over it, drops the points inside
+a macro or a tile with its halo, and keeps those nearest the centroid. Spares
+are named ``spare_<group>_<kind>_<n>``, their tie cells add ``_tie`` and their
+tie nets ``_low``. Every cell count and area of the layout counts the
+``spare_`` cells apart from the function's cells. The synthesized netlist has
+none.
+
+The gates, the tie cells and the tie nets are under dont_touch, since repair
+otherwise splits the tie nets and gives each input a tie cell of its own. The
+flip-flops are left free. No stage touches a free spare flip-flop (the
+trial below), and a held one would stop the tree builder once a fix hangs it
+on a clock, since a held cell's pins cannot be reconnected. For the same
+reason a fix must lift dont_touch from a spare and from its tie net before it
+rewires either.
+
+On the released top's placed database (commit ``1ff2619``, the script and the
+settings above, then detailed placement), the spares land as follows. The 68
+spares and their 68 ties add 14.1 um2 of cells, 0.17% of the top's signed-off
+8,296.95 um2.
+
+=====  ======  ==========================================
+group  spares  distance to the centroid, mean / most (um)
+=====  ======  ==========================================
+spine  20      10.1 / 16.7
+ctrl   28      24.9 / 45.8
+fill   20      2.8 / 4.4
+=====  ======  ==========================================
+
+No spare moved more than 1.1 um when legalized. A second trial ran the
+released netlist with the spares from the scan step through the final stage.
+Every spare kept its cell, its tie and its place (within 2 um of placement),
+the trees found the released 11,613 and 50 sinks, the chains kept their
+lengths, and the final layout had no DRC or antenna violation. Sign-off's
+structure, equivalence and constrained checks on that layout passed with no
+entry for the spares.
 
 Power grid and bumps
 --------------------

@@ -29,14 +29,14 @@ flow_lefs_operand_buffet := $(flow_lefs_buffet_tile) $(PLATFORM_LEF)/fakeram_256
 flow_scripts_floorplan = flow/$(1)/floorplan.tcl
 flow_scripts_pdn = flow/$(1)/pdn.tcl $(wildcard flow/$(1)/bumps.csv)
 flow_scripts_scan = flow/scan_swap.tcl
-flow_scripts_place = flow/place.tcl flow/scan_stitch.tcl
-flow_scripts_cts = flow/cts.tcl $(wildcard flow/$(1)/clock_tree.tcl)
+flow_scripts_place = flow/place.tcl flow/scan_stitch.tcl $(flow_place_more_$(1))
+flow_scripts_cts = flow/cts.tcl $(wildcard flow/$(1)/clock_tree.tcl) $(flow_clock_tree_$(1))
 flow_scripts_route = flow/route.tcl
 flow_scripts_eco = flow/eco.tcl
 flow_scripts_final = flow/final.tcl
 
 # Database each stage starts from
-flow_start_floorplan = $(FLOW_ROOT)/$(1)/synth/$(1).v
+flow_start_floorplan = $(or $(flow_netlist_$(1)),$(FLOW_ROOT)/$(1)/synth/$(1).v)
 flow_start_pdn = $(FLOW_ROOT)/$(1)/floorplan.odb
 flow_start_scan = $(FLOW_ROOT)/$(1)/pdn.odb
 flow_start_place = $(FLOW_ROOT)/$(1)/scan.odb
@@ -55,6 +55,11 @@ flow_corners_cts := slow fast
 flow_corners_route := slow fast
 flow_corners_eco := slow fast
 flow_corners_final := slow fast
+
+# A second layout of a level's design names its netlist, settings, constraints and top module
+flow_settings = $(or $(flow_settings_$(1)),flow/$(1)/settings.tcl)
+flow_sdc = $(or $(flow_sdc_$(1)),constraints/$(1)_func.sdc)
+flow_top = $(or $(flow_top_$(1)),$(1))
 
 flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_ROOT)/$(1) FLOW_ROOT=$(FLOW_ROOT) FLOW_START=$(2) FLOW_CORNERS="$(3)"
 
@@ -91,8 +96,8 @@ endef
 # so a stage starts again when an input has new content, whatever its date.
 define flow_stage_rules
 $(FLOW_ROOT)/$(1)/$(2).stamp: $(call flow_start_$(2),$(1)) $(flow_blocks_$(1)) flow-stamp-force
-	@$(PYTHON) flow/stamp.py $$@ $(call flow_start_$(2),$(1)) $(FLOW_COMMON) flow/$(1)/settings.tcl \
-		$(call flow_scripts_$(2),$(1)) constraints/$(1)_func.sdc $(flow_blocks_$(1))
+	@$(PYTHON) flow/stamp.py $$@ $(call flow_start_$(2),$(1)) $(FLOW_COMMON) $(call flow_settings,$(1)) \
+		$(call flow_scripts_$(2),$(1)) $(call flow_sdc,$(1)) $(flow_blocks_$(1))
 
 $(FLOW_ROOT)/$(1)/$(2).odb: $(FLOW_ROOT)/$(1)/$(2).stamp
 	$(flow_env_$(1)_$(2)) $$(call layout,$(firstword $(call flow_scripts_$(2),$(1))),$(FLOW_ROOT)/$(1)/$(2).log)
@@ -138,7 +143,7 @@ $(FLOW_ROOT)/$(1)/klayout.lyt: $(LAYOUT_TECH) $(flow_lefs_$(1))
 		--lef-files $(flow_lefs_$(1)) --reference-dir $(FLOW_ROOT)/$(1)
 
 $(FLOW_ROOT)/$(1)/final.gds: $(FLOW_ROOT)/$(1)/final.odb $(FLOW_ROOT)/$(1)/klayout.lyt $(flow_gds_cells_$(1))
-	GDS_ALLOW_EMPTY="$(flow_gds_empty_$(1))" klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_ROOT)/$(1)/final.def \
+	GDS_ALLOW_EMPTY="$(flow_gds_empty_$(1))" klayout -zz -rd design_name=$(call flow_top,$(1)) -rd in_def=$(FLOW_ROOT)/$(1)/final.def \
 		-rd in_files="$(flow_gds_cells_$(1))" -rd seal_file="" -rd out_file=$$@ \
 		-rd tech_file=$(FLOW_ROOT)/$(1)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_ROOT)/$(1)/gds.log 2>&1 \

@@ -1,6 +1,8 @@
 # The mode's constraints come from make, func by default
 set mode [expr {[info exists env(FLOW_MODE)] ? $env(FLOW_MODE) : "func"}]
-set sdc_file constraints/$env(FLOW_LEVEL)_$mode.sdc
+source flow/$env(FLOW_LEVEL)/settings.tcl
+set design [expr {[info exists settings(top)] ? $settings(top) : $env(FLOW_LEVEL)}]
+set sdc_file constraints/${design}_$mode.sdc
 set spef_file $env(FLOW_BUILD)/final.spef
 source flow/setup.tcl
 

@@ -24,6 +24,10 @@ if {$settings(fences_after_placement) eq "drop"} {
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# SPARE CELLS
+# After the chains, so that no spare flop joins one
+source flow/spare_cells.tcl
+
 # PORT BUFFERS
 # buffer_ports gives each input but the clocks, and each output where the level asks for it, a
 # buffer that repair may size but never takes out, as it does buffers put in by hand. In the

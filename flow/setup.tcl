@@ -5,12 +5,16 @@ set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 source flow/$level/settings.tcl
 
+# A level may be a second layout of another level's design, with its own settings
+set top [expr {[info exists settings(top)] ? $settings(top) : $level}]
+set thresholds [expr {[info exists settings(thresholds)] ? $settings(thresholds) : {RVT R LVT L}}]
+
 # TECHNOLOGY AND CELLS
 # A saved database carries its own technology and cell views
 set start $env(FLOW_START)
 if {[file extension $start] ne ".odb"} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+    foreach {vt suffix} $thresholds { read_lef $platform/lef/asap7sc7p5t_28_${suffix}_1x_220121a.lef }
     foreach macro $settings(macros) { read_lef $platform/lef/$macro.lef }
     foreach block $settings(blocks) { read_lef $env(FLOW_ROOT)/$block/views/$block.lef }
 }
@@ -25,7 +29,7 @@ define_corners {*}$corners
 foreach corner $corners {
     set tag $corner_tag($corner)
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
-    foreach vt {RVT LVT} {
+    foreach {vt suffix} $thresholds {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
         foreach group {SIMPLE AO OA} { read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz }
     }
@@ -40,7 +44,7 @@ if {[file extension $start] eq ".odb"} {
     set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
 } else {
     read_verilog $start
-    link_design $level
+    link_design $top
 }
 proc set_wire_values {} {
     global platform settings
@@ -81,6 +85,7 @@ if {!$wires_first} {
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*x4_ASAP7* ICG*}
+if {[info exists settings(dont_use)]} { set_dont_use $settings(dont_use) }
 
 # Names and sizes shared by the stages
 set block [ord::get_db_block]
@@ -118,13 +123,20 @@ proc join_fences {} {
 # Hold repair in two passes. The scan hops (QN to the next SI, a few ps of hold slack each)
 # take their own smaller margin first, then every other endpoint the full margin with the
 # hops set aside. At the full margin nearly every hop took a buffer: 4,114 in the tile.
+# Ports named in settings(hold_margin_skip) keep the smaller margin too.
 proc repair_hold {} {
     global settings
     repair_timing -hold -hold_margin $settings(scan_hold_margin)
     set hops [get_pins -hierarchical */SI]
     set_false_path -hold -to $hops
+    set skipped {}
+    if {[info exists settings(hold_margin_skip)]} {
+        set skipped [get_ports $settings(hold_margin_skip)]
+        set_false_path -hold -from $skipped
+    }
     repair_timing -hold -hold_margin $settings(hold_margin)
     unset_path_exceptions -hold -to $hops
+    if {[llength $skipped]} { unset_path_exceptions -hold -from $skipped }
 }
 
 # The buffer that buffer_ports put between a port and its logic, or NULL

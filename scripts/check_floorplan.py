@@ -163,6 +163,11 @@ def is_flop(master):
     return master.startswith("SDFH")
 
 
+# Spare flops stay off the chains, with SE tied low
+def is_spare(name):
+    return name.startswith("spare_")
+
+
 class Netlist:
     def __init__(self, components, connected, nets, directions):
         self.components = components
@@ -314,8 +319,10 @@ def check_scan(check, level, settings, components, connected, nets, directions):
         if roots != {own[chain]} and flops:
             mixed.append(f"chain {chain}: clocks {sorted(str(root) for root in roots)}, expected {own[chain]}")
 
-    scan = [name for name, (master, _) in components.items() if is_flop(master)]
+    scan = [name for name, (master, _) in components.items() if is_flop(master) and not is_spare(name)]
+    spares = [name for name, (master, _) in components.items() if is_flop(master) and is_spare(name)]
     missing = [name for name in scan if name not in on_chain]
+    chained_spares = [name for name in spares if name in on_chain]
     twice = [name for name, seen in on_chain.items() if seen > 1]
     check.rule("scan chains", not broken, f"{total} chains traced from scan_in to scan_out" +
                (f", {len(broken)} broken, such as {broken[0]}" if broken else ""))
@@ -324,13 +331,15 @@ def check_scan(check, level, settings, components, connected, nets, directions):
     check.rule("flops on chains", not missing and not twice,
                f"{len(on_chain)} of {len(scan)} scan flops on a chain, {len(twice)} on two" +
                (f", such as {missing[0]} on none" if missing else ""))
+    check.rule("spare flops", not chained_spares, f"{len(chained_spares)} of {len(spares)} spare flops on a chain" +
+               (f", such as {chained_spares[0]}" if chained_spares else ""))
     check.rule("chain ends", not bad_ends, f"{len(bad_ends)} chains end on a synchronizer's first stage" +
                (f": {bad_ends[0]}" if bad_ends else ""))
     check.rule("chain clocks", not mixed, f"{len(mixed)} chains leave their clock domain" + (f": {mixed[0]}" if mixed else ""))
 
     enables = []
     for name, (master, _) in components.items():
-        if is_flop(master) or master.startswith("ICG"):
+        if (is_flop(master) and not is_spare(name)) or master.startswith("ICG"):
             if netlist.root(name, "SE") != "scan_en":
                 enables.append(name)
     check.rule("scan enable", not enables, f"{len(enables)} SE pins not fed from scan_en" + (f", such as {enables[0]}" if enables else ""))

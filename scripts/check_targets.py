@@ -17,7 +17,8 @@ LATENCY_LIMITS = {          # cycles, from the bench's FIGURE lines
     "shrink_to_free_cycles": 8,
 }
 NOT_COUNTED = ("FILLER", "TAPCELL", "DECAP")
-CELL_LINE = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL|SRAM))\s+\S")
+SPARE = "spare_"            # spare cells and their ties, counted apart from the function's cells
+CELL_LINE = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL|SRAM))\s+\\?(\S+)")
 CHECKS = ("slvt", "utilization", "channels", "latency")
 
 
@@ -28,7 +29,7 @@ class Failure(Exception):
 # SLVT SHARE
 
 def count_cells(netlist):
-    counts = {"cells": 0, "slvt": 0}
+    counts = {"cells": 0, "slvt": 0, "spares": 0}
     blocks = 0
     try:
         with open(netlist) as source:
@@ -36,6 +37,9 @@ def count_cells(netlist):
                 found = CELL_LINE.match(line)
                 if found:
                     if found.group(1).startswith(NOT_COUNTED):
+                        continue
+                    if found.group(3).startswith(SPARE):
+                        counts["spares"] += 1
                         continue
                     counts["cells"] += 1
                     counts["slvt"] += found.group(2) == "SL"
@@ -53,13 +57,15 @@ def check_slvt(arguments, report):
     top, tiles = count_cells(arguments.top_netlist)
     if tiles != TILE_COUNT:
         raise Failure(f"{arguments.top_netlist} holds {tiles} tile instances, expected {TILE_COUNT}")
-    block = {"cells": top["cells"] + tiles * tile["cells"], "slvt": top["slvt"] + tiles * tile["slvt"]}
+    block = {"cells": top["cells"] + tiles * tile["cells"], "slvt": top["slvt"] + tiles * tile["slvt"],
+             "spares": top["spares"] + tiles * tile["spares"]}
     levels = {"buffet_tile": tile, "operand_buffet own": top, "operand_buffet with tiles": block}
     for level, counts in levels.items():
         share = counts["slvt"] / counts["cells"]
         counts["share"] = share
         report(f"slvt {level}", share <= SLVT_LIMIT,
-               f"{share:.1%} ({counts['slvt']} of {counts['cells']} cells), limit {SLVT_LIMIT:.0%}")
+               f"{share:.1%} ({counts['slvt']} of {counts['cells']} cells, {counts['spares']} spare cells apart), "
+               f"limit {SLVT_LIMIT:.0%}")
     return levels
 
 

@@ -95,7 +95,10 @@ set node_x {}
 foreach x $column_x { lappend node_x [clear_of_macros $x] }
 set half_x(west) [expr {([lindex $node_x 0] + [lindex $node_x 1]) / 2}]
 set half_x(east) [expr {([lindex $node_x 2] + [lindex $node_x 3]) / 2}]
-set centre_x [clear_of_macros [expr {($half_x(west) + $half_x(east)) / 2}]]
+# A level may move the centre node off the middle, to even out the routed halves, whose columns
+# stand at different spans
+set centre_shift [expr {[info exists settings(centre_shift)] ? $settings(centre_shift) : 0.0}]
+set centre_x [clear_of_macros [expr {($half_x(west) + $half_x(east)) / 2 + $centre_shift}]]
 
 # REGISTER TREE
 # The registers get their tree first, from a root at the centre node that the port drives for
@@ -256,7 +259,19 @@ puts [format "latency gap before the chain: %.1f ps to the target" $gap]
 set chain {}
 set net $centre_net
 set step 0.0
-while {$gap > $step / 2 && [llength $chain] < 12} {
+# A level may give its chain outright, as measured on its routed layout, in place of the estimate
+if {[info exists settings(delay_chain)]} {
+    foreach name $settings(delay_chain) {
+        set index [llength $chain]
+        set net [delay_buffer $index $net]
+        [$block findInst clk_delay_$index] swapMaster [[ord::get_db] findMaster $name]
+        lappend chain clk_delay_$index
+    }
+    estimate_parasitics -placement
+    set gap [expr {[latency_gap] - $settings(latency_target)}]
+    puts [format "delay chain: %d buffers as given, %.1f ps to the target" [llength $chain] $gap]
+}
+while {![info exists settings(delay_chain)] && $gap > $step / 2 && [llength $chain] < 12} {
     set index [llength $chain]
     set net [delay_buffer $index $net]
     lappend chain clk_delay_$index
@@ -265,6 +280,24 @@ while {$gap > $step / 2 && [llength $chain] < 12} {
     set step [expr {$gap - $left}]
     set gap $left
     puts [format "delay chain: %d buffers, the last %.1f ps, %.1f ps to the target" [llength $chain] $step $gap]
+}
+
+# The last buffer of the chain takes the size or threshold, among the trim masters, that lands
+# nearest the target, since one whole buffer is a step of about 25 ps
+if {[info exists settings(delay_trim_buffers)] && ![info exists settings(delay_chain)] && [llength $chain]} {
+    set last [$block findInst [lindex $chain end]]
+    set best [[$last getMaster] getName]
+    set best_gap $gap
+    foreach name $settings(delay_trim_buffers) {
+        $last swapMaster [[ord::get_db] findMaster $name]
+        estimate_parasitics -placement
+        set left [expr {[latency_gap] - $settings(latency_target)}]
+        puts [format "delay chain trim: %s %.1f ps to the target" $name $left]
+        if {abs($left) < abs($best_gap)} { set best $name; set best_gap $left }
+    }
+    $last swapMaster [[ord::get_db] findMaster $best]
+    set gap $best_gap
+    puts [format "delay chain trim: %s kept, %.1f ps to the target" $best $gap]
 }
 detailed_placement
 foreach name $chain { [$block findInst $name] setPlacementStatus LOCKED }

@@ -1,0 +1,1 @@
+../operand_buffet/pdn.tcl
