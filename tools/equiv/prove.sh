@@ -37,7 +37,7 @@ echo "equiv $level: $netlist against the RTL"
 # LIBRARIES
 lib_dir=$(realpath "$FLOW_HOME/platforms/asap7/lib/NLDM")
 libs=("$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")
-for vt in RVT LVT; do
+for vt in RVT LVT SLVT; do
     libs+=("$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz")
     for group in SIMPLE AO OA; do
         libs+=("$lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz")
