@@ -35,10 +35,9 @@ early: flow
 	signoff run signoff/operand_buffet.toml --early build/flow/operand_buffet/place.def --out build/signoff/early_operand_buffet
 
 # SIGN-OFF
-# Rebuilds both levels and the ECO top to GDS and the hand-off views, then runs the sign-off
-# command on the tile, the released top and the ECO top, and the project's own checks. Its
-# failures are the next work.
-signoff: handoff eco-handoff
+# Rebuilds the tile and the respin top to GDS and the hand-off views, then runs the sign-off
+# command on both and the project's own checks. Its failures are the next work.
+signoff: respin-handoff
 	scripts/signoff_all.sh
 
 # DRC SAMPLES

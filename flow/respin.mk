@@ -31,3 +31,50 @@ respin-pe-report: $(RESPIN_FLOW)/final.odb
 	$(foreach mode,func shift,$(foreach corner,slow fast,FLOW_MODE=$(mode) $(call flow_env,$(RESPIN),$<,$(corner)) \
 		$(call layout,flow/pe_report.tcl,$(RESPIN_FLOW)/pe_report_$(mode)_$(corner).log) &&)) true
 	@grep -h "^PE_REPORT\|^PE_WINDOW" $(RESPIN_FLOW)/pe_report_*.log
+
+# GDS, VIEWS AND HAND-OFF
+# The views are named after the design (operand_buffet), as the ECO top's are
+RESPIN_VIEWS := $(RESPIN_FLOW)/views/operand_buffet.lef $(foreach tag,$(VIEW_CORNERS),$(RESPIN_FLOW)/views/operand_buffet_$(tag).lib)
+$(RESPIN_VIEWS) &: $(RESPIN_FLOW)/final.odb flow/views.tcl constraints/operand_buffet_func.sdc
+	$(foreach tag,$(VIEW_CORNERS),$(call flow_env,$(RESPIN),$(RESPIN_FLOW)/final.odb,$(view_corner_$(tag))) \
+		$(call layout,flow/views.tcl,$(RESPIN_FLOW)/views_$(tag).log) &&) true
+RESPIN_SHIFT_VIEWS := $(call shift_view_files,operand_buffet,$(RESPIN_FLOW))
+$(call shift_views,operand_buffet,$(RESPIN_FLOW),$(RESPIN))
+
+RESPIN_HANDOFF := build/handoff_respin
+.PHONY: respin-handoff
+respin-handoff: respin-flow $(RESPIN_VIEWS) $(RESPIN_SHIFT_VIEWS) $(TILE_VIEWS) $(TILE_SHIFT_VIEWS)
+	mkdir -p $(RESPIN_HANDOFF)
+	cp $(RESPIN_FLOW)/final.gds $(RESPIN_HANDOFF)/operand_buffet.gds
+	cp $(RESPIN_FLOW)/final.v $(RESPIN_HANDOFF)/operand_buffet.v
+	cp $(RESPIN_FLOW)/final.spef $(RESPIN_HANDOFF)/operand_buffet.spef
+	cp $(RESPIN_VIEWS) $(RESPIN_SHIFT_VIEWS) $(RESPIN_HANDOFF)/
+	cp constraints/operand_buffet_func.sdc constraints/operand_buffet_shift.sdc $(RESPIN_HANDOFF)/
+	cp $(FLOW_ROOT)/buffet_tile/final.gds $(RESPIN_HANDOFF)/buffet_tile.gds
+	cp $(FLOW_ROOT)/buffet_tile/final.v $(RESPIN_HANDOFF)/buffet_tile.v
+	cp $(FLOW_ROOT)/buffet_tile/final.spef $(RESPIN_HANDOFF)/buffet_tile.spef
+	cp $(TILE_VIEWS) $(TILE_SHIFT_VIEWS) $(RESPIN_HANDOFF)/
+	cp constraints/buffet_tile_func.sdc constraints/buffet_tile_shift.sdc $(RESPIN_HANDOFF)/
+	ls $(RESPIN_HANDOFF)
+
+# OWN CHECKS ON THE RESPIN
+# The ECO top's checks, pointed at the respin's layout, its sign-off run and folders of its own.
+# The equivalence reads the synthesized netlist's stages beside the layout, so the ECO's
+# synthesis is linked there.
+RESPIN_CHECK_VARS := ECO_FLOW=$(RESPIN_FLOW) ECO_CHECKS=build/respin/checks ECO_LEVELS=build/respin/levels \
+	ECO_SIGNOFF=build/signoff/$(RESPIN) SCAN_ROOT=$(SCAN_ROOT)/respin
+RESPIN_CHECKS := eco-flat-timing eco-check-targets eco-ir-sum eco-scan-shift eco-reset-xcheck-gates eco-read-views eco-equiv
+.PHONY: respin-checks respin-synth-link $(addprefix respin-,$(RESPIN_CHECKS:eco-%=%)) respin-gates
+respin-synth-link:
+	@ln -sfn $(abspath $(ECO_FLOW)/synth) $(RESPIN_FLOW)/synth
+$(addprefix respin-,$(RESPIN_CHECKS:eco-%=%)): respin-%: respin-synth-link
+	$(MAKE) --no-print-directory eco-$* $(RESPIN_CHECK_VARS)
+respin-gates:
+	$(MAKE) --no-print-directory gatesim-hier GATES_TOP_NETLIST=$(RESPIN_FLOW)/final.v
+respin-checks: $(addprefix respin-,$(RESPIN_CHECKS:eco-%=%)) respin-gates
+
+# RECORD PICTURES
+.PHONY: respin-pictures
+respin-pictures:
+	$(call record_picture,$(RESPIN),$(RESPIN_FLOW)/final.def,runs/operand_buffet_respin_final.jpg)
+	$(call record_picture,$(RESPIN),$(RESPIN_FLOW)/place.def,runs/operand_buffet_respin_place.jpg)
