@@ -60,6 +60,9 @@ layout() {
   step layout equiv make equiv
   step layout eco-flow make eco-flow
   step layout eco-equiv make eco-equiv
+  step layout respin-flow make respin-flow
+  step layout respin-equiv make respin-equiv
+  step layout respin-gates make respin-gates
   step layout early-tile signoff run signoff/buffet_tile.toml --early build/flow/buffet_tile/place.def -j 2 --out build/signoff/ci_early_tile
   step layout early-top signoff run signoff/operand_buffet.toml --early build/flow/operand_buffet/place.def -j 2 --out build/signoff/ci_early_top
 }

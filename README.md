@@ -45,6 +45,21 @@ cycles and three `clk` cycles after `ctrl_rst_n` fell. The design and its
 layouts are unchanged, and release 1.1's documents are superseded on these
 three rules ([synchronizer model](runs/synchronizer_model.rst)).
 
+**Release 1.2 is in progress, not released.** It is a respin of the top
+from release 1.1's RTL (`flow/respin.mk`, level `operand_buffet_respin`,
+sign-off configuration `signoff/operand_buffet_respin.toml`) whose clock tree
+widens the PE input window, with 68 spare cells for later fixes in metal only,
+hand-off views in `func` and `shift` (`make respin-handoff`), and the tile of
+release 1.1 unchanged. Rebuilt by this flow, the tile's DEF, netlist and
+SPEF are byte for byte the signed-off ones (a clean clone of `3e683d1`), and
+so are its views, with its GDS the same layout in KLayout's comparison. On the respin's run n6, sign-off's slack check reads +5.2 ps of
+setup at SS and +6.7 ps of hold at FF over the whole top, against +2.3 and
++2.4 ps in release 1.1, and flat timing reads the PE inputs at +9.9 and
++13.1 ps. The +8 ps the respin aims at is not yet met in sign-off
+([respin](runs/respin.rst), [PE window](runs/pe_window.rst)). `make signoff`
+now signs off the tile and the respin top. Releases 1.1 and 1.0 are rebuilt
+from their commits (`git checkout 9115006` or `965be64`, then `make signoff`).
+
 ## Targets and results
 
 Every figure below comes from `make signoff` of release 1.1 on a clean
@@ -103,8 +118,8 @@ Closed:
   layers V7 to M9 ([Frozen layers](runs/signoff_release_1_1.rst), 32 checks).
 
 Open and not checked:
-- The top's PE input window is narrow, +2.4 ps hold at FF and +2.3 ps setup at SS in sign-off ([PE window](runs/pe_window.rst)).
-- At the top, sign-off's gate-level runs take the tiles as RTL ([March BIST](runs/bist_march.rst)).
+- The top's PE input window is narrow, +2.4 ps hold at FF and +2.3 ps setup at SS in release 1.1's sign-off. The respin widens it to +6.7 and +5.2 ps over the whole top, short of the +8 ps it aims at, because sign-off reads the PE hold about 8 ps below the flow and the fill port's `gbuf` inputs 4 to 8 ps below it ([respin](runs/respin.rst)).
+- At the top, sign-off's gate-level runs take the tiles as RTL. An own check runs the workload, March and March with a stuck bit on the top's final netlist with all eight tiles as netlists, and passes on release 1.1 and on the respin ([gate-level hierarchy](runs/gates_hier.rst)); it has no timing.
 - The released bench is deterministic RTL simulation, with reset pulses shorter than Interface now asks.
 - The synchronizer model runs on RTL only, shifts changes by whole edges and makes no unknowns.
 - The model's `core_reset` run needed a bench mend (E12) that the released bench lacks.
@@ -112,7 +127,7 @@ Open and not checked:
 - With the model unbounded the grid fails 1 to 3 of 5,120 cases a seed, not all of them traced (E14).
 - A second performance of a read shows only in the bench's early-acknowledge check.
 - DRC is checked on samples of windows whose union was not measured ([DRC coverage](runs/drc_coverage.rst)).
-- The hand-off timing views carry the `func` mode only.
+- Release 1.1's hand-off timing views carry the `func` mode only. The views now written carry `shift` as well, a Liberty file a corner and mode ([hand-off views](runs/handoff_views.rst)); no chip-level tool has read them.
 - The SRAM's timing and power views are placeholders.
 
 ## Building and testing
@@ -134,10 +149,14 @@ signed off.
   `build/handoff_eco/`, and `make eco-checks` runs the own checks on it.
 - `make eco-bench` runs the clock-ratio cases on the patched and the released
   RTL, and `make eco-bench-sync` the bench with the random synchronizer model.
-- `make signoff` rebuilds everything, runs the sign-off command on the tile,
-  the release 1.0 top and the ECO top, then the own checks on both tops. With
-  `SIGNOFF_RECORD=1` it writes the three configurations' figures to
-  `runs/signoff.csv`.
+- `make respin-flow` lays out the respin top, `make respin-handoff` writes
+  its set with the tile's to `build/handoff_respin/` (views in `func` and
+  `shift`), and `make respin-checks` runs the own checks on it.
+- `make signoff` rebuilds the tile and the respin top, runs the sign-off
+  command on both, then the own checks. With `SIGNOFF_RECORD=1` it writes both
+  configurations' figures to `runs/signoff.csv`.
+- `make gatesim-hier` runs the bench's workload and March on a top's final
+  netlist with all eight tiles as netlists (`GATES_TOP_NETLIST` picks the top).
 - `make record-pictures` writes the small layout pictures in `runs/`.
 - `make drc-seeds` (after `make signoff`) runs the sign-off DRC on three
   further draws of windows at each level, `make eco-drc-seeds` on the ECO top.
