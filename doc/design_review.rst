@@ -407,3 +407,248 @@ model itself.
        seeds; by hand also 3.0 and 4.9 ns); the crossing paths' maximum
        delay is timed in the flow and in sign-off. The unbounded grid is
        run and its failing cases listed.
+
+Respin clock plan
+-----------------
+
+The respin's clocking (plan, Clocking) was read against the flat clock branch
+reports, the flow's PE report and sign-off's slack check of the respin's
+layouts, and worked through at SS and FF on n5, the layout the plan describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - PE window of u_tile_4 and u_tile_3 on n5 as sign-off reads it. Setup
+       at SS is +20.4 ps (u_tile_4) and +18.6 ps (u_tile_3), and hold at FF
+       +10.6 and +10.8 ps in both modes. Over all eight tiles the ends
+       are +12.2 ps of setup (u_tile_6 from ``pe_rd_offset[125]``) and
+       +9.7 ps of hold (u_tile_7 from ``pe_rd_offset[141]``), so the +8 ps
+       rule holds with 4.2 ps to spare at SS and 1.7 ps at FF.
+     - low
+     - None needed on n5. The hold end has the least room, and C9, C11 and
+       C14 bear on it.
+     - ``build/signoff/respin_a5_slack`` (PE slack rows of
+       ``timing/*/*/sta.tsv``, ``timing/func/FF/hold.rpt``)
+   * - C2
+     - The plan argues from flat lags, but sign-off puts the window
+       elsewhere. Against flat timing of n5, sign-off reads PE setup at SS
+       5.2 to 7.0 ps higher and hold at FF 6.4 to 7.8 ps lower on every tile
+       (u_tile_4 +14.2 and +17.9 ps flat, +20.4 and +10.6 ps in sign-off), as
+       if the tiles came about 6 to 7 ps later against the reference at both
+       corners. The argument on the difference between the corners survives
+       within about 2 ps, the absolute lags do not. Read flat, the tight end is
+       setup at SS (u_tile_6 +6.9 ps and u_tile_2 +7.2 ps, under the rule),
+       while in sign-off it is hold at FF.
+     - medium
+     - The plan gives the window per tile as sign-off reads it at SS and FF,
+       and uses the flat lags only to explain it. A later layout's target is
+       set in sign-off's terms.
+     - ``pe`` lines of ``build/clockplan/n5/clock_branches_SS.rpt`` and
+       ``_FF.rpt`` against ``build/signoff/respin_a5_slack``
+   * - C3
+     - The plan credits the wider window to the SLVT register branch. For
+       u_tile_4 the lag difference between FF and SS fell by 6.8 ps (16.5 to
+       9.7 ps), while the flat window, setup at SS plus hold at FF, grew by
+       16.4 ps (6.1 + 9.6 to 14.2 + 17.9 ps). For u_tile_3 the figures are
+       7.9 and 18.0 ps. The tile's netlist and SPEF are the same in both, so
+       about 10 ps came from the top's PE input paths. Release 1.1 drove 170
+       of the 352 PE inputs through RVT ``BUFx4`` port buffers and 27 through
+       a second buffer, and n5 has a single buffer on each, 13 of them RVT
+       ``BUFx4``.
+     - low
+     - The plan names the PE port buffers as part of the window. Left to
+       repair, their masters move it by several ps (C14).
+     - ``build/clockplan/before`` and ``n5`` clock branch reports. Port
+       buffers counted in ``build/eco/levels/operand_buffet/final.v`` and
+       ``build/signoff/respin_a5_slack/layout/final.v``
+   * - C4
+     - SLVT scaling. The chain's SLVT buffers slow down 1.56 to 1.68 times
+       from FF to SS (``clk_delay_1`` to ``clk_delay_5``) and the LVT trunk,
+       H-tree and root buffers 1.68 to 1.85 times, as the plan says, although
+       ``clk_delay_0``, driven by the trunk's slow edge, slows down 1.85
+       times. The
+       register tree still passes an RVT ``ICGx1`` ahead of at least 8,704 of
+       the 11,616 top flops (1,030 gates), which goes from 14.5 ps at FF to
+       29.6 ps at SS. That one stage gives about 11 ps of the branch's growth
+       from FF to SS, more than the lag difference left at u_tile_4 (9.7 ps).
+     - medium
+     - A what-if with ``ICGx1_ASAP7_75t_SL`` for the register tree's gates,
+       which the kit has, and the chain measured again on that layout.
+     - not covered (no what-if swapped the gates). Ratios from the paths in
+       ``build/clockplan/n4`` and ``n5``, gates counted in
+       ``build/signoff/respin_a5_slack/layout/final.v``
+   * - C5
+     - The cell and wire table compares two different registers in each
+       layout. On n5 the SS reference (``u_mask_store.g_line[286]``) sits
+       behind an RVT clock gate, and the FF reference
+       (``u_retire.pending[12][6]``) behind two more SLVT buffers and no gate.
+       Release 1.1 is alike (``g_line[856]`` at SS,
+       ``u_retire.pending[13][0]`` at FF). Taken on the mean of the top's
+       flops, the branch from the centre node slows down 1.64 times on the
+       respin and 1.75 times on release 1.1, against the table's 1.66 and
+       1.75.
+     - low
+     - None needed for the conclusion. The table is better given on the
+       flops' mean, which is what the reference follows.
+     - ``build/clockplan/before`` and ``n5`` clock branch reports (top
+       flops' mean, arrival at ``clk_trunk_3/Y``)
+   * - C6
+     - Chain given outright. The register tree under the root repeats within
+       1.7 ps over n2 to n5 (root to the flops' mean 218.4 to 220.0 ps at
+       SS, 131.8 to 133.2 ps at FF), so a fixed chain is sound on the
+       register side. The tiles' branch is not fixed. From the centre node to
+       u_tile_4's flops it took 381.2 ps at SS on n3 and 374.8 ps on n4,
+       whose chains have the same cells, and no flow step fails on such a
+       move of the lag.
+     - medium
+     - The chain stays in the settings. Each layout of the respin is taken
+       only on sign-off's slack check, with the PE window per tile in its
+       record.
+     - clock branch reports in ``build/clockplan/n2`` to ``n5``
+   * - C7
+     - Centre shift. On n2 the west tiles' clock pins came 6.2 ps (SS) and
+       4.6 ps (FF) after the east ones, by the mean of four pins a side (the
+       plan gives 6.5 and 4.9 ps). On n5 the halves agree within 0.5 ps at SS
+       and 1.1 ps at FF in the flat lags. Inside the east half, column 2
+       (u_tile_2, u_tile_6) lags column 3 (u_tile_3, u_tile_7) by 4.2 to
+       4.8 ps at SS and 3.4 to 3.9 ps at FF. On n2 both column nodes took the
+       clock within 0.3 ps of each other, and the wire from ``clk_column_2``
+       to its tiles' pins took 21.4 ps against 18.8 ps from
+       ``clk_column_3``.
+     - medium
+     - Column 2 is balanced against column 3 in the same way as the centre
+       node, by moving the east half node toward column 2, and checked in the
+       flat H-tree report. Tiles 2 and 6 are the first to lose hold once
+       their port buffers match the others (C14).
+     - ``build/clockplan/n2/htree_SS.rpt`` and ``htree_FF.rpt``, lags in
+       ``build/clockplan/n5/clock_branches_SS.rpt`` and ``_FF.rpt``. The
+       moved node is not covered.
+   * - C8
+     - Insertion and skew on n5 (flat, late arrivals). The latest tile flop
+       is at 573.2 ps at SS in u_tile_4 and at about 576 ps in u_tile_2 and
+       u_tile_6, which lag 3 ps more, so the 650 ps limit holds with about
+       74 ps. Skew within a tile is 51.5 ps at SS and 47.0 ps at FF (limit
+       60 ps), across the block about 57.5 and 59.4 ps (limit 120 ps), and
+       the top's flops spread over 28.8 and 22.9 ps. The slowest clock pin
+       edge at TT is 54.7 ps at ``u_tile_6/clk``, under the kit's 60 ps in
+       sign-off's timing notes.
+     - low
+     - None needed. The plan's 573 ps reads about 576 ps once tiles 2 and 6
+       are counted.
+     - ``build/clockplan/n5/clock_branches_SS.rpt`` and ``_FF.rpt`` (tile
+       min, max and lag), register rows of
+       ``build/signoff/respin_a5_slack/timing/func/TT/sta.tsv``. Sign-off's
+       clocks item was not run on n5, and the SRAM clock pins are not in the
+       flat figures.
+   * - C9
+     - Reference pick. Sign-off's pick lies within 0.002 ps of the flops'
+       mean arrival, with 76 registers within 0.1 ps at SS and 130 at FF, so
+       any change renames it (n5 takes ``g_line[138].line_mask[2]`` at SS and
+       ``g_line[662].line_mask[7]`` at FF, both gated, the same in shift).
+       The pick is made on the midpoint of early and late arrival, but the
+       window follows its late arrival at SS and its early arrival at FF. In
+       the flat runs the pick's late arrival lay -1.50 to +1.25 ps from the
+       flops' late mean at SS and -1.09 to +0.79 ps at FF. Swapping the
+       chain's last buffer alone (n4 to a4_w1 or a4_v3) moved the SS pick to
+       ``u_line_store.g_entry[1].line_data[107]`` and its offset from +0.52 to
+       -1.14 ps. Gated and ungated picks fell on both sides, so the gate does
+       not decide it. A swing of 1.9 ps at FF takes the 1.7 ps left at hold
+       (C1).
+     - medium
+     - The rule stays. The respin's hold at FF is closed at +10 ps in
+       sign-off (the 8 ps rule and the 1.9 ps swing), and each run records
+       the picked pins with their early and late arrivals, so that a rename
+       shows.
+     - clock branch reports in ``build/clockplan/n4``, ``a4_w1``, ``a4_v3``
+       and ``n5``, sink and reference rows of
+       ``build/signoff/respin_a5_slack/timing/*/*/sta.tsv``. The picks' early
+       and late arrivals in sign-off are not covered.
+   * - C10
+     - Shift. Every hold at FF in shift equals the one in func, since both
+       modes take the same reference at each corner (PE inputs +9.7 ps,
+       ``scan_in[38]`` into u_tile_4 +30.6 ps, scan hops +13.0 ps, control
+       port +21.9 ps). Setup in shift keeps at least 6,086 ps
+       (``u_tile_3/scan_out[6]`` to ``scan_out[33]`` at SS), and no kind of
+       path is worse in shift. Both modes time the tiles by their func
+       Liberty views, the only ones the respin's sign-off settings name.
+     - low
+     - None needed for the clock plan. The tile's shift views belong in the
+       respin's shift mode.
+     - ``build/signoff/respin_a5_slack/timing/shift`` against
+       ``timing/func`` (slack rows, ``hold.rpt``). The tile's shift views
+       are not covered.
+   * - C11
+     - PE hold padding. The flow repairs PE input hold only below +3 ps (the
+       scan hop margin of the first pass in ``repair_hold``,
+       ``flow/setup.tcl``), the 17 ps pass skips them, and sign-off reads
+       their hold at FF 6.4 to 7.8 ps under flat timing (C2). A layout at +3
+       to about +16 ps in the flow therefore passes unpadded and misses
+       +8 ps in sign-off, as n4 did (-1.2 ps at u_tile_7) and the layout
+       after n5 did (+6.7 ps at u_tile_6, C14). A pad would not help, since
+       one ``BUFx2`` costs 30.1 ps of setup at SS and the SS end has 4.2 to
+       13 ps to spare.
+     - medium
+     - The plan states that hold at FF rests on the chain alone and that PE
+       inputs take no pads. In place of padding, the flow's PE report fails a
+       layout whose PE hold at FF is under +16 ps (the 8 ps rule and the
+       7.8 ps gap).
+     - PE slack rows of ``build/signoff/respin_a4_slack``,
+       ``respin_a5_slack`` and ``respin_a6_slack``, pad ``hold72619`` in
+       ``build/clockplan/n2/pe_path_u_tile_5_SS.rpt``
+   * - C12
+     - Options weighed. One more ``BUFx16f`` level costs 37.8 to 40.2 ps at
+       SS and 20.8 to 22.6 ps at FF, as on the n5 H-tree nodes, but it slows
+       down 1.8 times against the register branch's 1.64, which is not the
+       same spread. The estimate for H-tree taps (tiles 5 to 10 ps ahead
+       with no chain) has no stored run behind it.
+     - low
+     - None needed for the choice made. The plan gives the source of the
+       taps' estimate or leaves the number out.
+     - paths of ``clk_half_west`` and ``clk_column_0`` in
+       ``build/clockplan/n5``. The taps' estimate is not covered.
+   * - C13
+     - n5 misses the respin's 8 ps setup rule on the top's own inputs.
+       Sign-off reads +1.1 ps at SS from ``gbuf_mask[5]`` to
+       ``u_fill_port.alloc_mask[5]`` and +4.6 to +5.7 ps on four more gbuf
+       inputs, where n4 had +18.6 ps. The capturing flop sits 13.8 ps after
+       the flops' mean, so the clock balance is not the cause, but the gbuf
+       budgets count from the same reference as the PE inputs (C9). The
+       layout after n5, repaired with 13 ps of setup margin, still reads
+       +5.2 ps (``gbuf_mask[4]``), 7.9 ps under the flow's +13.1 ps.
+     - high
+     - The top's own setup margin in the flow covers sign-off's reading of
+       the gbuf inputs, 16 ps (the 8 ps rule and the 7.9 ps gap), and the
+       layout is taken only on sign-off's slack check.
+     - ``build/signoff/respin_a5_slack.log`` and ``respin_a6_slack.log``
+       (figures), ``timing/func/SS/setup.rpt`` of both,
+       ``build/flow/operand_buffet_respin/eco.log``. A 16 ps margin is not
+       covered.
+   * - C14
+     - The layout after n5, whose only intended change was the top's own
+       setup margin, moved the PE window. Its netlist drives
+       ``pe_rd_offset[45]`` and ``pe_rd_offset[125]`` through LVT
+       ``BUFx6f`` where n5 has RVT ``BUFx4``, and sign-off reads PE hold at
+       FF +6.8 ps on u_tile_2 and +6.7 ps on u_tile_6 (n5: +11.4 and
+       +11.6 ps), under the rule. Its clock is n5's, with the same
+       references and the same sink arrivals.
+     - high
+     - The PE port buffers are held out of repair after placement, so that
+       the window stays where the clock plan sets it, and the layout is
+       taken only once sign-off reads +8 ps or more of PE hold at FF.
+     - PE slack rows of ``build/signoff/respin_a6_slack`` against
+       ``respin_a5_slack``, port buffers in the ``layout/final.v`` of both
+
+We did not check the ``ctrl_clk`` tree, the SRAMs' clock buffers, the tile's
+own tree and its 45 ps padding, the PE outputs, the TT window, the leaf buffer
+counts (101 against 175), the tree-stage estimate's 10 to 13 ps error on four
+layouts, or sign-off's clocks and electrical items on n5. The flow's PE report
+figures for n5 were read before the layout built after n5 replaced them, and
+agree with flat timing of n5 within 0.4 ps. The swaps of the what-if runs are
+known only from their folder names and the cells in their reports.

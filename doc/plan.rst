@@ -319,9 +319,8 @@ centre node two branches leave:
   nodes, because the west columns span 80 um and the east ones 74 um, and on
   the first routed layout the west tiles' pins came 6.5 ps (SS) and 4.9 ps
   (FF) late.
-* The register branch, a chain of six SLVT buffers (five ``BUFx4`` and one
-  ``BUFx2``), an LVT ``BUFx16f`` root and the register tree that the tree
-  builder makes from SLVT ``BUFx4``, ``BUFx8`` and ``BUFx12``. Each SRAM gets
+* The register branch, a chain of six SLVT ``BUFx4``, an LVT ``BUFx16f``
+  root and the register tree that the tree builder makes from SLVT ``BUFx4``, ``BUFx8`` and ``BUFx12``. Each SRAM gets
   a buffer of its own beside its clock pin, fed as the nearest leaf of the
   register tree.
 

@@ -35,9 +35,9 @@ set settings(spare_cells) {
 # CLOCK TREE
 set settings(clock_buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}  ;# register tree below the root
 set settings(delay_buffer) BUFx4_ASAP7_75t_SL
-# The chain as set on the routed layout: five SLVT BUFx4 and one BUFx2 put the PE inputs' setup at SS
-# and hold at FF nearest each other (the estimate's own chain read 18.6 and -1.2 ps in sign-off)
-set settings(delay_chain) {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+# The chain as set on the routed layouts: six SLVT BUFx4 put sign-off's PE hold at FF at +9.1 ps with
+# +21.9 ps of setup at SS. The estimate's own chain of five read -1.2 ps of hold.
+set settings(delay_chain) {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set settings(delay_trim_buffers) {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
 set settings(latency_target) -23.0
 set settings(centre_shift) -10.0         ;# west, as the west half's tiles came 6.5 ps (SS) and 4.9 ps (FF) late on the first routed layout
@@ -50,5 +50,5 @@ lappend settings(fill_cells) FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 # 30 ps of setup at SS for each 14 ps of hold at FF.
 set settings(hold_margin_skip) $settings(setup_margin_skip)
 # The respin's whole sign-off asks for 8 ps of setup on every endpoint. Sign-off read the fill
-# port's gbuf inputs 4.1 ps worse than this flow (+1.1 against +5.2 ps at SS).
-set settings(setup_margin) 13.0
+# port's gbuf inputs up to 7.9 ps worse than this flow (+5.2 against +13.1 ps at SS).
+set settings(setup_margin) 17.0
