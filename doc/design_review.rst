@@ -652,3 +652,11 @@ layouts, or sign-off's clocks and electrical items on n5. The flow's PE report
 figures for n5 were read before the layout built after n5 replaced them, and
 agree with flat timing of n5 within 0.4 ps. The swaps of the what-if runs are
 known only from their folder names and the cells in their reports.
+
+After this reading, run n7 took the fixes of C13 and C14: the repair keeps
+17 ps of setup on the top's own paths, and a sixth ``BUFx4`` in the chain
+moved the register branch later. Sign-off's slack check on n7 reads +11.0 ps
+of setup and +9.1 ps of hold over the whole top, and +21.9 and +9.1 ps on the
+PE inputs (``runs/respin.rst``). C4 (SLVT clock gates), C7 (column 2) and the
+flow-side rejection of C11 are not taken; the hold end keeps 1.1 ps over the
+target.

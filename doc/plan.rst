@@ -348,7 +348,8 @@ from FF to SS than LVT ones (1.5 to 1.7 times against 1.6 to 1.9 in the kit's
 tables at our loads). The table gives the paths from the centre node to a
 flop at the tile's mean arrival and to the reference register, timed flat
 (both levels' netlists and parasitics, ``flow/clock_branches.tcl``). Release
-1.1 is the layout of ``9115006``; the respin is the layout described here.
+1.1 is the layout of ``9115006``; the respin is its run n7
+(``runs/respin.rst``).
 
 ==============================  ======  ==============  ==============  ===========
 path from the centre node       corner  cells (ps)      wires (ps)      SS over FF
@@ -357,10 +358,10 @@ release 1.1, tiles' branch      SS      282.3 (77%)     84.8 (23%)      1.57
                                 FF      161.6 (69%)     72.1 (31%)
 release 1.1, register branch    SS      323.3 (93%)     25.4 (7%)       1.75
                                 FF      171.4 (86%)     27.4 (14%)
-respin, tiles' branch           SS      298.9 (80%)     76.3 (20%)      1.55
-                                FF      164.4 (68%)     77.3 (32%)
-respin, register branch         SS      340.2 (94%)     21.2 (6%)       1.66
-                                FF      197.9 (91%)     20.2 (9%)
+respin, tiles' branch           SS      299.4 (79%)     77.7 (21%)      1.55
+                                FF      164.6 (68%)     78.6 (32%)
+respin, register branch         SS      343.4 (94%)     20.7 (6%)       1.64
+                                FF      198.3 (89%)     24.2 (11%)
 ==============================  ======  ==============  ==============  ===========
 
 The trunk ahead of the centre node is shared: 131.9 ps of cells and 42.2 ps of
@@ -371,9 +372,9 @@ the tiles' flip-flops (their mean) behind the reference register is:
 tile        layout   SS (ps)   FF (ps)   FF - SS
 ==========  =======  ========  ========  ==========
 u_tile_4    1.1      18.4      34.9      16.5
-u_tile_4    respin   13.8      23.5      9.7
+u_tile_4    respin   12.9      20.7      7.8
 u_tile_3    1.1      14.5      33.1      18.7
-u_tile_3    respin   11.9      22.7      10.8
+u_tile_3    respin   10.0      19.1      9.1
 ==========  =======  ========  ========  ==========
 
 We also weighed:
@@ -400,8 +401,8 @@ layouts that estimate put the lag 10 to 13 ps off at SS. The chain is given
 outright in the settings, as measured on the routed layout with the flow's
 PE report and sign-off's ``slack`` check. The window expected at both ends
 and the one measured are in ``runs/pe_window.rst``. Across the block the
-insertion is at most 573 ps at SS, within the 650 ps limit, and the top's own
-flops spread over 28.8 ps.
+insertion is at most 574.7 ps at SS, within the 650 ps limit, and the skew
+across the block is 57.0 ps at SS (``make respin-flat-timing``, run n7).
 
 Scan chains
 -----------

@@ -149,32 +149,29 @@ Respin
 
 The respin (``respin.rst``) gave the register branch SLVT buffers, so that
 the tiles' lag behind the reference register is nearer the same at both
-corners, moved the H-tree's centre node 10 um west, and pads the PE inputs
-only where they miss hold. The flow's PE report (one corner a session, the
-tile's views), before on release 1.1's ECO top (``make eco-pe-report``) and
-after on the respin's run n6 (``make respin-pe-report``), in ps from the
-launching edge:
+corners, moved the H-tree's centre node 10 um west, pads the PE inputs only
+where they miss hold, and sets the delay chain on sign-off's reading. The
+flow's PE report (one corner a session, the tile's views), before on release
+1.1's ECO top (``make eco-pe-report``) and after on the respin's run n7
+(``make respin-pe-report``), in ps from the launching edge:
 
 =========  =====  =======  ===========================  ===========================
 tile       mode   layout   FF: earliest / hold req      SS: latest / setup req
                            (slack)                      (slack)
 =========  =====  =======  ===========================  ===========================
 u_tile_4   func   1.1      291.5 / 281.8 (+9.7)         810.9 / 816.5 (+5.6)
-u_tile_4   func   respin   307.4 / 289.4 (+18.0)        811.8 / 826.4 (+14.5)
+u_tile_4   func   respin   304.2 / 288.2 (+16.0)        812.9 / 829.7 (+16.8)
 u_tile_3   func   1.1      287.3 / 277.9 (+9.4)         810.6 / 813.8 (+3.2)
-u_tile_3   func   respin   304.3 / 286.4 (+17.9)        811.5 / 824.2 (+12.7)
+u_tile_3   func   respin   304.7 / 288.1 (+16.6)        802.4 / 819.8 (+17.5)
 =========  =====  =======  ===========================  ===========================
 
 In ``shift`` the earliest arrivals and hold requirements at FF are the same
-as in ``func``, and setup at SS has more than 6 ns to spare. The worst tiles
-of the respin are the column 2 tiles, ``u_tile_2`` and ``u_tile_6`` (+13.4 ps
-at FF, +9.8 ps at SS in the same report).
+as in ``func``, and setup at SS has more than 6 ns to spare.
 
-In flat timing the tiles' flops lag the reference register by 13.8 ps at SS
-and 23.5 ps at FF at ``u_tile_4`` (18.4 and 34.9 ps before), and by 11.9 and
-22.7 ps at ``u_tile_3`` (14.5 and 33.1 ps before), so the difference between
-the corners fell from 16.5 to 9.7 ps and from 18.7 to 10.8 ps. Sign-off's
-``slack`` check on n6 reads +5.2 ps of setup over the whole top (a ``gbuf``
-input of the fill port) and +6.7 ps of hold (PE inputs of ``u_tile_6``),
-against +2.3 and +2.4 ps before. The +8 ps target is not met; the causes are
-listed in ``respin.rst``.
+In flat timing the tiles' flops lag the reference register by 12.9 ps at SS
+and 20.7 ps at FF at ``u_tile_4`` (18.4 and 34.9 ps before), and by 10.0 and
+19.1 ps at ``u_tile_3`` (14.5 and 33.1 ps before). Sign-off's ``slack``
+check, read per endpoint, gives the PE inputs +21.9 ps of setup at SS and
++9.1 ps of hold at FF on n7, against +10.6 and +2.4 ps on release 1.1, and
+the whole top +11.0 and +9.1 ps. The flow reads this hold about 6 to 8 ps
+better than sign-off, so the window's hold end stays the one to watch.

@@ -16,21 +16,25 @@ Runs
 Each run is the whole flow from the floorplan, since every change reached
 the stage stamps. A run took 4 to 8 minutes on 8 threads. The figures are
 sign-off's ``slack`` check on the run's layout (``signoff run
-signoff/operand_buffet_respin.toml --only slack``, over the whole top, both
-modes) and the lag of ``u_tile_4``'s flops (their mean) behind the reference
-register in flat timing (``flow/clock_branches.tcl``).
+signoff/operand_buffet_respin.toml --only slack``), over the whole top and,
+in brackets, on the PE inputs alone, read from the check's per-endpoint
+table (``timing/MODE/CORNER/sta.tsv``), with setup at SS and hold at FF. The
+lag is that of ``u_tile_4``'s flops (their mean) behind the reference
+register in flat timing (``flow/clock_branches.tcl``). Release 1.1's figures
+are from its frozen-layers run (``signoff_release_1_1.rst``).
 
-=====  ============================================  ===============  ===============  ==========================
-run    change                                        lag SS / FF      setup / hold     worst
-=====  ============================================  ===============  ===============  ==========================
-1.1    release 1.1 (``9115006``)                     18.4 / 34.9      +2.3 / +2.4      PE inputs, both ends
-n1     register tree SLVT, chain LVT                 not routed       not run          judged at the tree stage
-n2     chain SLVT, last buffer trimmed               26.6 / 26.1      +9.2 / +6.5      PE inputs of the west tiles
-n3     centre node 10 um west, chain target -23 ps   37.9 / 37.1      +8.2 / -1.3      PE hold, all tiles padded
-n4     PE inputs padded to 3 ps only, spare cells    28.8 / 31.4      +18.6 / -1.2     PE hold at ``u_tile_7``
-n5     chain given outright (five BUFx4, one BUFx2)  13.8 / 23.5      +1.1 / +9.7      ``gbuf_mask[5]`` setup
-n6     top's own setup margin 13 ps in the repair    13.8 / 23.5      +5.2 / +6.7      ``gbuf_mask[4]``, PE hold
-=====  ============================================  ===============  ===============  ==========================
+=====  ============================================  ===========  ==========================  ======================
+run    change                                        lag SS / FF  setup / hold (PE inputs)    worst
+=====  ============================================  ===========  ==========================  ======================
+1.1    release 1.1 (``9115006``)                     18.4 / 34.9  +2.3 / +2.4 (+10.6 / +2.4)  PE hold
+n1     register tree SLVT, chain LVT                 not routed   not run                     at the tree stage
+n2     chain SLVT, last buffer trimmed               26.6 / 26.1  +9.2 / +6.5 (+9.2 / +6.5)   PE, west tiles
+n3     centre node 10 um west, chain target -23 ps   37.9 / 37.1  +8.2 / -1.3                 PE hold, padded
+n4     PE inputs padded to 3 ps only, spare cells    28.8 / 31.4  +18.6 / -1.2 (+24.9 / -1.2) PE hold
+n5     chain given outright (five BUFx4, one BUFx2)  13.8 / 23.5  +1.1 / +9.7 (+12.2 / +9.7)  ``gbuf_mask[5]``
+n6     top's own setup margin 13 ps in the repair    13.8 / 23.5  +5.2 / +6.7 (+15.1 / +6.7)  ``gbuf_mask[4]``, PE
+n7     six BUFx4 in the chain, setup margin 17 ps    see below    +11.0 / +9.1 (+21.9 / +9.1) PE hold
+=====  ============================================  ===========  ==========================  ======================
 
 * n1: at the tree stage the layout tool's estimate put the tiles' lag at
   -14.7 ps at SS and +5.0 ps at FF, a spread of 19.7 ps against 29.9 ps for
@@ -55,53 +59,59 @@ n6     top's own setup margin 13 ps in the repair    13.8 / 23.5      +5.2 / +6.
 * n6: the repair kept 13 ps of setup on the top's own paths in the flow.
   Sign-off read ``gbuf_mask[4]`` 7.9 ps worse than the flow (+5.2 against
   +13.1 ps), and the PE hold of the column 2 tiles (``u_tile_2``,
-  ``u_tile_6``) fell to +6.7 ps.
+  ``u_tile_6``) fell to +6.7 ps, as the repair had resized two of their PE
+  port buffers to LVT ``BUFx6f`` (review row C14).
+* n7: a sixth ``BUFx4`` in place of the ``BUFx2`` moves the register branch
+  later by a few ps, and the repair keeps 17 ps of setup on the top's own
+  paths, the 8 ps target with the largest gap to sign-off seen (7.9 ps). The
+  run was made first in a clean clone of the previous commit with the two
+  settings changed, then again in the project's build folder with only the
+  settings' comments changed, and both gave the same final DEF.
 
-Where n6 stands
+Release 1.1's +2.3 ps of setup was not on the PE inputs, which had +10.6 ps.
+The narrow end of its PE window was hold at FF.
+
+Where n7 stands
 ---------------
 
-================================  ==========  ==========  =================================
-figure                            SS          FF          run
-================================  ==========  ==========  =================================
-sign-off setup, whole top         +5.2 ps                 ``--only slack``, n6
-sign-off hold, whole top                      +6.7 ps     ``--only slack``, n6 (PE inputs)
-flow PE report, setup / hold      +9.8 ps     +13.4 ps    ``make respin-pe-report``, n6
-flat PE inputs, setup / hold      +9.9 ps     +13.1 ps    ``flow/clock_branches.tcl``, n6
-flat timing, whole design         +9.3 ps     +2.5 ps     ``make respin-flat-timing``, n6
-insertion, flat                   576.1 ps    386.0 ps    ``make respin-flat-timing``, n6
-skew across the block, flat       57.4 ps                 ``make respin-flat-timing``, n6
-================================  ==========  ==========  =================================
+The PE inputs meet the +8 ps target at both ends in sign-off's ``slack``
+check, and so does every endpoint of the top. The hold end has 1.1 ps to
+spare, so a later change to the ``clk`` sinks must be judged on sign-off's
+check, not the flow's (review rows C2, C9 and C11).
+
+================================  ============  ============  ===================================
+figure                            SS            FF            run
+================================  ============  ============  ===================================
+sign-off setup / hold, whole top  +11.0 ps      +9.1 ps       ``--only slack``, n7
+sign-off PE inputs, setup / hold  +21.9 ps      +9.1 ps       ``--only slack``, n7 (per endpoint)
+shift mode, setup / hold          +6,120 ps     +9.1 ps       ``--only slack``, n7
+flow PE report, setup / hold      +15.3 ps      +15.4 ps      ``make respin-pe-report``, n7
+flat PE inputs, setup / hold      +15.4 ps      +15.1 ps      ``flow/clock_branches.tcl``, n7
+flat timing, whole design         +13.1 ps      +2.5 ps       ``make respin-flat-timing``, n7
+lag, ``u_tile_4`` / ``u_tile_3``  12.9 / 10.0   20.7 / 19.1   ``flow/clock_branches.tcl``, n7
+insertion, flat                   574.7 ps      384.9 ps      ``make respin-flat-timing``, n7
+skew across the block, flat       57.0 ps       57.4 ps       ``make respin-flat-timing``, n7
+skew inside a tile, flat          51.5 ps                     ``make respin-flat-timing``, n7
+================================  ============  ============  ===================================
 
 The flat hold of +2.5 ps at FF lies inside a tile (its own short paths), as in
-release 1.1 (+2.51 ps). The flat PE figures reach +8 ps at both ends; sign-off
-does not. The +8 ps target is missed at sign-off by 2.8 ps of setup on the
-fill port's ``gbuf`` inputs and 1.3 ps of hold on the PE inputs of column 2.
+release 1.1 (+2.51 ps), and is no lower than there. The lag still differs by
+7.8 ps between the corners at ``u_tile_4`` and 9.1 ps at ``u_tile_3``
+(16.5 and 18.7 ps before). The rest of the window came from the PE inputs'
+port buffers, one a port in the respin against up to two in release 1.1
+(review row C3).
 
-Causes, as far as measured:
-
-* Sign-off reads the PE inputs' hold at FF about 8 ps below the flow's PE
-  report and flat timing (n5: +9.7 against +17.6 ps, n6: +6.7 against
-  +13.4 ps), and their setup better than the flow. The two differ in where
-  the tiles' clock pins and the reference register sit (``pe_window.rst``,
-  third attempt), so the flow's repair aims at a window that sign-off sees
-  shifted.
-* The ``gbuf`` inputs of the fill port read 4 to 8 ps worse in sign-off than
-  in the flow, with the same cause from the other side.
-* The column 2 tiles' PE paths are 3 to 4 ps worse at both ends than the
-  other columns'.
-* The chain can be trimmed only in steps that move SS three times more than
-  FF (threshold swaps) or by whole buffers (about 22 ps at SS).
-
-Not yet done: the tree stage and the repair still aim by the flow's own
-reading of the window, and no run aimed by sign-off's. The three tops' other
-sign-off checks were run on n6 in a whole run (``runs/signoff_respin.rst``
-when it is recorded).
+Sign-off reads the PE inputs' hold at FF about 6 to 8 ps below the flow's PE
+report and flat timing, and the fill port's ``gbuf`` inputs' setup up to
+8 ps below the flow. The flow's margins (17 ps of hold, 17 ps of setup on the
+top's own paths) cover that gap, but the hold end of the PE window is set by
+the clock balance alone, so the chain was chosen on sign-off's reading.
 
 Spare cells
 -----------
 
 The placement stage added 68 spares and 68 tie cells (``spares:`` lines of
-``build/flow/operand_buffet_respin/place.log``). On n6 every spare kept its
+``build/flow/operand_buffet_respin/place.log``). On n7 every spare kept its
 master and its tie, no spare flop is clocked or on a chain (``make
 respin-scan-shift``: 84 chains pass), and the equivalence of the final and the
 synthesized netlist passes with no entry for them (``make respin-equiv``).

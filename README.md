@@ -52,11 +52,12 @@ widens the PE input window, with 68 spare cells for later fixes in metal only,
 hand-off views in `func` and `shift` (`make respin-handoff`), and the tile of
 release 1.1 unchanged. Rebuilt by this flow, the tile's DEF, netlist and
 SPEF are byte for byte the signed-off ones (a clean clone of `3e683d1`), and
-so are its views, with its GDS the same layout in KLayout's comparison. On the respin's run n6, sign-off's slack check reads +5.2 ps of
-setup at SS and +6.7 ps of hold at FF over the whole top, against +2.3 and
-+2.4 ps in release 1.1, and flat timing reads the PE inputs at +9.9 and
-+13.1 ps. The +8 ps the respin aims at is not yet met in sign-off
-([respin](runs/respin.rst), [PE window](runs/pe_window.rst)). `make signoff`
+so are its views, with its GDS the same layout in KLayout's comparison. On the respin's run n7, sign-off's slack
+check reads +11.0 ps of setup at SS and +9.1 ps of hold at FF over the whole
+top, and +21.9 and +9.1 ps on the PE inputs, against +2.3, +2.4, +10.6 and
++2.4 ps in release 1.1 ([respin](runs/respin.rst),
+[PE window](runs/pe_window.rst)). The respin's whole sign-off run and the
+release runs are not yet recorded. `make signoff`
 now signs off the tile and the respin top. Releases 1.1 and 1.0 are rebuilt
 from their commits (`git checkout 9115006` or `965be64`, then `make signoff`).
 
@@ -118,7 +119,7 @@ Closed:
   layers V7 to M9 ([Frozen layers](runs/signoff_release_1_1.rst), 32 checks).
 
 Open and not checked:
-- The top's PE input window is narrow, +2.4 ps hold at FF and +2.3 ps setup at SS in release 1.1's sign-off. The respin widens it to +6.7 and +5.2 ps over the whole top, short of the +8 ps it aims at, because sign-off reads the PE hold about 8 ps below the flow and the fill port's `gbuf` inputs 4 to 8 ps below it ([respin](runs/respin.rst)).
+- Release 1.1's PE input window is narrow (+2.4 ps of hold at FF in sign-off). The respin widens it to +9.1 ps, with 1.1 ps to spare over its +8 ps target, and the flow reads that hold 6 to 8 ps better than sign-off, so a change to the `clk` sinks must be judged by sign-off ([respin](runs/respin.rst)).
 - At the top, sign-off's gate-level runs take the tiles as RTL. An own check runs the workload, March and March with a stuck bit on the top's final netlist with all eight tiles as netlists, and passes on release 1.1 and on the respin ([gate-level hierarchy](runs/gates_hier.rst)); it has no timing.
 - The released bench is deterministic RTL simulation, with reset pulses shorter than Interface now asks.
 - The synchronizer model runs on RTL only, shifts changes by whole edges and makes no unknowns.
