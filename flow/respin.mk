@@ -78,3 +78,19 @@ respin-checks: $(addprefix respin-,$(RESPIN_CHECKS:eco-%=%)) respin-gates
 respin-pictures:
 	$(call record_picture,$(RESPIN),$(RESPIN_FLOW)/final.def,runs/operand_buffet_respin_final.jpg)
 	$(call record_picture,$(RESPIN),$(RESPIN_FLOW)/place.def,runs/operand_buffet_respin_place.jpg)
+
+# FLOORPLAN AND SCAN CHECK
+# The respin's placed layout, and a copy in which a chained flop is renamed as a spare, which the
+# check must fail
+RESPIN_DEMO := build/respin/demo
+.PHONY: respin-floorplan-check respin-floorplan-demo
+respin-floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py operand_buffet $(RESPIN_FLOW)/place.def
+respin-floorplan-demo: DEMO_ROOT := $(RESPIN_DEMO)
+respin-floorplan-demo:
+	@mkdir -p $(RESPIN_DEMO)
+	sed 's/u_ctrl_port\.flush_req\$$_DFFE_PP_/spare_bad_flop_0/g' $(RESPIN_FLOW)/place.def > $(RESPIN_DEMO)/place_spare_chained.def
+	@status=0; \
+	$(call expect_fail,spare-flops,spare flops: 1 of 17,$(PYTHON) scripts/check_floorplan.py operand_buffet \
+		$(RESPIN_DEMO)/place_spare_chained.def) \
+	exit $$status

@@ -47,6 +47,8 @@ step scan-shift-tile make scan-shift-buffet_tile
 step reset-xcheck make eco-reset-xcheck
 step eco-bench make eco-bench
 step eco-bench-sync make eco-bench-sync
+step respin-floorplan-check make respin-floorplan-check
+step respin-floorplan-demo make respin-floorplan-demo
 step respin-flat-timing make respin-flat-timing
 step respin-check-targets make respin-check-targets
 step respin-ir-sum make respin-ir-sum
