@@ -115,3 +115,26 @@ The placement stage added 68 spares and 68 tie cells (``spares:`` lines of
 master and its tie, no spare flop is clocked or on a chain (``make
 respin-scan-shift``: 84 chains pass), and the equivalence of the final and the
 synthesized netlist passes with no entry for them (``make respin-equiv``).
+
+Whole sign-off run on n7
+------------------------
+
+``signoff run signoff/operand_buffet_respin.toml -j 8`` on n7 (44 minutes;
+lines in ``reports/respin_n7_signoff.txt``): 29 checks pass, among them
+slack, corners, clocks, electrical, structure, equiv, rtl, gatesim, bench,
+coverage, mutants, faults, power, ir, grid, routing, drc and lvs. Two fail:
+
+* ``levels``: the tile's own run had judged the tile's GDS file as it was
+  written before this session; the flow wrote it again (the same layout in
+  KLayout's comparison, but not the same bytes), so the tile needs a run of
+  its own on the file as it now stands.
+* ``record``: ``runs/signoff.csv`` has no row for the respin yet; it is
+  written by a run with ``--record``.
+
+With ``levels`` failing, the power figure (94.0 mW) leaves out the tiles'.
+The top's own cells, read from the power check's per-instance table at the
+workload, come to 70.02 mW on n7 against 69.51 mW on release 1.1's ECO top
+(its frozen-layers run), of which the top's clock buffers take 6.59 mW
+against 6.00 mW and the clock gates 0.53 against 0.52 mW. The 0.59 mW more
+is the longer chain and the SLVT buffers' leakage. The spare cells take
+0.04 uW.
