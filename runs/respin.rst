@@ -138,3 +138,18 @@ workload, come to 70.02 mW on n7 against 69.51 mW on release 1.1's ECO top
 against 6.00 mW and the clock gates 0.53 against 0.52 mW. The 0.59 mW more
 is the longer chain and the SLVT buffers' leakage. The spare cells take
 0.04 uW.
+
+The tile's own run on its rewritten GDS (``signoff run
+signoff/buffet_tile.toml -j 6``) gives SIGNOFF PASS with 28 checks, its
+``record`` check within 2% of the row of release 1.1
+(``reports/tile_rerun_gds.txt``).
+
+CI
+--
+
+``.ci/run`` on a fresh clone of ``a3775a5`` with an empty ``HOME`` passed 27
+of 27 steps, the respin's flow, equivalence and gate-level hierarchy runs
+among them, in about 24 minutes beside a tile sign-off run; its build folder
+took 7.3 GB. Its flow rebuilt the tile, release 1.0's top, the ECO top and the
+respin with the same final DEF, byte for byte, as the project's build folder.
+Later commits change only documents and run records.
