@@ -149,7 +149,7 @@ CI
 
 ``.ci/run`` on a fresh clone of ``a3775a5`` with an empty ``HOME`` passed 27
 of 27 steps, the respin's flow, equivalence and gate-level hierarchy runs
-among them, in about 24 minutes beside a tile sign-off run; its build folder
+among them, in 22 minutes beside a tile sign-off run; its build folder
 took 7.3 GB. Its flow rebuilt the tile, release 1.0's top, the ECO top and the
 respin with the same final DEF, byte for byte, as the project's build folder.
 Later commits change only documents and run records.
