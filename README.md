@@ -181,7 +181,9 @@ failed steps:
 - the tile's design, bench and mutant checks
 - the flow at full size through GDS, its results against `signoff/pending`,
   the floorplan and scan check, the scan shift, equivalence, the ECO's flow
-  step and its equivalence, and the early sign-off checks of both levels
+  step and its equivalence, the respin's flow, equivalence and gate-level
+  hierarchy runs, and the early sign-off checks of both levels
 
-On a fresh clone of `3825084` with an empty `HOME`, `.ci/run` passes 24 of 24
-steps ([release 1.1 record, CI](runs/signoff_release_1_1.rst)).
+On a fresh clone of `a3775a5` with an empty `HOME`, `.ci/run` passes 27 of 27
+steps in 22 minutes, the respin's flow, equivalence and gate-level hierarchy
+runs among them ([respin record, CI](runs/respin.rst)).
