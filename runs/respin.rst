@@ -23,18 +23,18 @@ lag is that of ``u_tile_4``'s flops (their mean) behind the reference
 register in flat timing (``flow/clock_branches.tcl``). Release 1.1's figures
 are from its frozen-layers run (``signoff_release_1_1.rst``).
 
-=====  ============================================  ===========  ==========================  ======================
-run    change                                        lag SS / FF  setup / hold (PE inputs)    worst
-=====  ============================================  ===========  ==========================  ======================
-1.1    release 1.1 (``9115006``)                     18.4 / 34.9  +2.3 / +2.4 (+10.6 / +2.4)  PE hold
-n1     register tree SLVT, chain LVT                 not routed   not run                     at the tree stage
-n2     chain SLVT, last buffer trimmed               26.6 / 26.1  +9.2 / +6.5 (+9.2 / +6.5)   PE, west tiles
-n3     centre node 10 um west, chain target -23 ps   37.9 / 37.1  +8.2 / -1.3                 PE hold, padded
-n4     PE inputs padded to 3 ps only, spare cells    28.8 / 31.4  +18.6 / -1.2 (+24.9 / -1.2) PE hold
-n5     chain given outright (five BUFx4, one BUFx2)  13.8 / 23.5  +1.1 / +9.7 (+12.2 / +9.7)  ``gbuf_mask[5]``
-n6     top's own setup margin 13 ps in the repair    13.8 / 23.5  +5.2 / +6.7 (+15.1 / +6.7)  ``gbuf_mask[4]``, PE
-n7     six BUFx4 in the chain, setup margin 17 ps    see below    +11.0 / +9.1 (+21.9 / +9.1) PE hold
-=====  ============================================  ===========  ==========================  ======================
+===  ============================================  ===========  ===========================  ====================
+run  change                                        lag SS / FF  setup / hold (PE inputs)     worst
+===  ============================================  ===========  ===========================  ====================
+1.1  release 1.1 (``9115006``)                     18.4 / 34.9  +2.3 / +2.4 (+10.6 / +2.4)     PE hold
+n1   register tree SLVT, chain LVT                 not routed   not run                        at the tree stage
+n2   chain SLVT, last buffer trimmed               26.6 / 26.1  +9.2 / +6.5 (+9.2 / +6.5)      PE, west tiles
+n3   centre node 10 um west, chain target -23 ps   37.9 / 37.1  +8.2 / -1.3                    PE hold, padded
+n4   PE inputs padded to 3 ps only, spare cells    28.8 / 31.4  +18.6 / -1.2 (+24.9 / -1.2)    PE hold
+n5   chain given outright (five BUFx4, one BUFx2)  13.8 / 23.5  +1.1 / +9.7 (+12.2 / +9.7)     ``gbuf_mask[5]``
+n6   top's own setup margin 13 ps in the repair    13.8 / 23.5  +5.2 / +6.7 (+15.1 / +6.7)     ``gbuf_mask[4]``, PE
+n7   six BUFx4 in the chain, setup margin 17 ps    see below    +11.0 / +9.1 (+21.9 / +9.1)    PE hold
+===  ============================================  ===========  ===========================  ====================
 
 * n1: at the tree stage the layout tool's estimate put the tiles' lag at
   -14.7 ps at SS and +5.0 ps at FF, a spread of 19.7 ps against 29.9 ps for
