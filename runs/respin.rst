@@ -153,3 +153,15 @@ among them, in 22 minutes beside a tile sign-off run; its build folder
 took 7.3 GB. Its flow rebuilt the tile, release 1.0's top, the ECO top and the
 respin with the same final DEF, byte for byte, as the project's build folder.
 Later commits change only documents and run records.
+
+Recorded run on n7
+------------------
+
+With the tile's run on its rewritten GDS in place, ``signoff run
+signoff/operand_buffet_respin.toml -j 14 --record`` on n7 gives SIGNOFF PASS
+with 30 checks (``record`` not applicable in the run that writes the row;
+lines in ``reports/respin_n7_signoff_record.txt``), and writes the respin's
+rows to ``signoff.csv``. Setup is +11.0 ps and hold +9.1 ps over the whole
+top, and power at the workload 192.5 mW with the tiles (191.99 mW for
+release 1.1's ECO top). The release bars (``--release``) and ``make
+signoff`` on a clean checkout have not been run.

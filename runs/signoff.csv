@@ -68,3 +68,26 @@ operand_buffet_eco,setup_slack_ns,0.002272
 operand_buffet_eco,synth_cells,30970
 operand_buffet_eco,timed_endpoints,72924
 operand_buffet_eco,wire_length_um,828288
+operand_buffet_respin,bench_child_read_latency_cycles,2
+operand_buffet_respin,bench_child_reads_per_cycle,32
+operand_buffet_respin,bench_cycles,8415
+operand_buffet_respin,bench_drain_stall_fills_per_cycle,1
+operand_buffet_respin,bench_drains_per_cycle,1
+operand_buffet_respin,bench_fills_per_cycle,1
+operand_buffet_respin,bench_parent_to_child_cycles,4
+operand_buffet_respin,bench_shrink_to_free_cycles,8
+operand_buffet_respin,bench_window_end_ns,1729.14
+operand_buffet_respin,bench_window_start_ns,349.14
+operand_buffet_respin,cell_area_um2,8295.79
+operand_buffet_respin,core_area_um2,122463
+operand_buffet_respin,die_area_um2,122489
+operand_buffet_respin,excepted_endpoints,25844
+operand_buffet_respin,exceptions,18
+operand_buffet_respin,hold_slack_ns,0.009121
+operand_buffet_respin,max_delays_ns,15.6896
+operand_buffet_respin,period_ns,0.6896
+operand_buffet_respin,power_mw,192.5
+operand_buffet_respin,setup_slack_ns,0.011036
+operand_buffet_respin,synth_cells,30970
+operand_buffet_respin,timed_endpoints,72924
+operand_buffet_respin,wire_length_um,844187

@@ -56,8 +56,8 @@ so are its views, with its GDS the same layout in KLayout's comparison. On the r
 check reads +11.0 ps of setup at SS and +9.1 ps of hold at FF over the whole
 top, and +21.9 and +9.1 ps on the PE inputs, against +2.3, +2.4, +10.6 and
 +2.4 ps in release 1.1 ([respin](runs/respin.rst),
-[PE window](runs/pe_window.rst)). The respin's whole sign-off run and the
-release runs are not yet recorded. `make signoff`
+[PE window](runs/pe_window.rst)). The respin's recorded sign-off run gives
+SIGNOFF PASS with 30 checks; the release runs are not yet made. `make signoff`
 now signs off the tile and the respin top. Releases 1.1 and 1.0 are rebuilt
 from their commits (`git checkout 9115006` or `965be64`, then `make signoff`).
 
@@ -119,14 +119,14 @@ Closed:
   layers V7 to M9 ([Frozen layers](runs/signoff_release_1_1.rst), 32 checks).
 - The respin top (release 1.2 in progress) is laid out with its new clock
   tree and 68 spare cells, meets +8 ps at both ends of the PE window and over
-  the whole top in sign-off's slack check, and passes 29 of 31 checks of its
-  whole sign-off run ([respin](runs/respin.rst)). Its views carry `func` and
+  the whole top in sign-off's slack check, and gives SIGNOFF PASS with 30
+  checks in its recorded run ([respin](runs/respin.rst)). Its views carry `func` and
   `shift`, and its own checks pass (flat timing, targets, scan shift, reset
   check on gates, view read-back, equivalence, floorplan and spare flops,
   gate-level hierarchy runs).
 
 Open and not checked:
-- Release 1.2 is not released: the respin's whole run fails `levels` until the tile's own run judges its rewritten GDS, and `record` until a run with `--record`; `make signoff` on a clean checkout and `signoff run --release` have not been run on it.
+- Release 1.2 is not released: the respin's recorded run passes, but `make signoff` on a clean checkout and `signoff run --release` have not been run on it.
 - The review of the respin's clock plan left C4 (SLVT clock gates), C7 (column 2 lags column 3 by about 4 ps) and C11 (the flow does not reject a layout on sign-off's PE hold) as proposals ([design review](doc/design_review.rst)).
 - Release 1.1's PE input window is narrow (+2.4 ps of hold at FF in sign-off). The respin widens it to +9.1 ps, with 1.1 ps to spare over its +8 ps target, and the flow reads that hold 6 to 8 ps better than sign-off, so a change to the `clk` sinks must be judged by sign-off ([respin](runs/respin.rst)).
 - At the top, sign-off's gate-level runs take the tiles as RTL. An own check runs the workload, March and March with a stuck bit on the top's final netlist with all eight tiles as netlists, and passes on release 1.1 and on the respin ([gate-level hierarchy](runs/gates_hier.rst)); it has no timing.
