@@ -146,6 +146,20 @@ eco-flat-timing: eco-levels
 	$(PYTHON) scripts/flat_timing.py verdict --slow $(ECO_CHECKS)/flat_timing_SS.rpt \
 		--fast $(ECO_CHECKS)/flat_timing_FF.rpt --json $(ECO_CHECKS)/flat_timing.json
 
+# CLOCK BRANCHES
+# The flat session again, for the clock plan's figures: each branch's cell and wire delay, the lag
+# of the tiles' flops behind the port reference, the worst PE input paths and the worst paths
+# between the levels. It reads the flat SPEF that eco-flat-timing wrote, and prints the figures.
+.PHONY: eco-clock-branches
+eco-clock-branches: FLOW_ROOT := $(ECO_LEVELS)
+eco-clock-branches: eco-levels
+	@test -s $(ECO_CHECKS)/operand_buffet_flat.spef \
+		|| { echo "clock branches: $(ECO_CHECKS)/operand_buffet_flat.spef is missing, run the flat timing first"; exit 1; }
+	$(call clock_branches,SS,$(ECO_CHECKS),$(ECO_CHECKS)/operand_buffet_flat.spef)
+	$(call clock_branches,FF,$(ECO_CHECKS),$(ECO_CHECKS)/operand_buffet_flat.spef)
+	@grep -hE "^(corner|top flops|reference|tile|branch|pe|crossing) " \
+		$(ECO_CHECKS)/clock_branches_SS.rpt $(ECO_CHECKS)/clock_branches_FF.rpt
+
 eco-check-targets:
 	@mkdir -p $(ECO_CHECKS)
 	$(PYTHON) scripts/check_targets.py --top-netlist $(ECO_FLOW)/final.v --top-def $(ECO_FLOW)/final.def \

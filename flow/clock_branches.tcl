@@ -135,6 +135,41 @@ foreach tile [lsort [lmap cell [get_cells u_tile_*] { get_full_name $cell }]] {
     puts $report [format "pe %s lag %.2f setup %.2f hold %.2f" $tile \
         [expr {[mean [dict values $sinks]] - [get_property [get_pins $reference_pin] arrival_max_rise]}] $setup $hold]
 }
+
+# Worst paths between the top and the tiles, setup and hold, at this corner: every path into a
+# tile's data pins, those of them that start at the top's own registers, and every path out of a
+# tile's pins. The clock pins are left out.
+set tile_inputs {}
+set tile_outputs {}
+foreach tile [get_cells u_tile_*] {
+    foreach pin [get_pins [get_full_name $tile]/*] {
+        if {[regexp {/clk$} [get_full_name $pin]]} continue
+        switch [get_property $pin direction] {
+            input { lappend tile_inputs $pin }
+            output { lappend tile_outputs $pin }
+        }
+    }
+}
+set top_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match {u_tile_*/*} [get_full_name $pin]]} { lappend top_clock_pins $pin }
+}
+if {![llength $tile_inputs] || ![llength $tile_outputs] || ![llength $top_clock_pins]} {
+    error "clock branches: no tile pins or no top registers found"
+}
+proc worst_crossing {label side args} {
+    set paths [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { error "clock branches: no $side path $label" }
+    set path [lindex $paths 0]
+    format "crossing %s %s %.2f from %s to %s" $label [expr {$side eq "max" ? "setup" : "hold"}] \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+foreach side {max min} {
+    puts $report [worst_crossing into $side -through $tile_inputs]
+    puts $report [worst_crossing into_from_registers $side -from $top_clock_pins -through $tile_inputs]
+    puts $report [worst_crossing out_of $side -through $tile_outputs]
+}
+
 puts $report "== path reference $reference_pin"
 foreach row $reference_rows { puts $report [format "%-60s %-24s %8.3f %8.3f" {*}$row] }
 puts $report "== end"

@@ -69,6 +69,9 @@ respin-synth-link:
 	@ln -sfn $(abspath $(ECO_FLOW)/synth) $(RESPIN_FLOW)/synth
 $(addprefix respin-,$(RESPIN_CHECKS:eco-%=%)): respin-%: respin-synth-link
 	$(MAKE) --no-print-directory eco-$* $(RESPIN_CHECK_VARS)
+.PHONY: respin-clock-branches
+respin-clock-branches: respin-synth-link
+	$(MAKE) --no-print-directory eco-clock-branches $(RESPIN_CHECK_VARS)
 respin-gates:
 	$(MAKE) --no-print-directory gatesim-hier GATES_TOP_NETLIST=$(RESPIN_FLOW)/final.v
 respin-checks: $(addprefix respin-,$(RESPIN_CHECKS:eco-%=%)) respin-gates
