@@ -10,15 +10,17 @@ chains and a supply grid that ends on M9 under a bump array. Ports, registers
 and their behaviour are specified in the interface document (Interface), and
 the structure and budgets in the plan (Operand buffet hierarchy).
 
-Release 1.1 is handed off: the top with the control reset flush, made as a
-functional ECO on release 1.0's routed top (sign-off configuration
-``operand_buffet_eco``, views from ``make eco-handoff`` in
-``build/handoff_eco/``), and release 1.0's tile (``build/handoff/``). Ports,
-pins, pin order, outline and every released cell's place are those of
-release 1.0, as sign-off's frozen check shows, so a chip floorplan made for
-release 1.0 takes release 1.1 unchanged. The run records are Functional ECO:
-control reset flush and Release 1.1; release 1.0 is recorded in the run
-record Release 1.0.
+Release 1.2 is handed off: a respin of the top from release 1.1's RTL,
+placed and routed again with a new ``clk`` tree and 68 spare cells (sign-off
+configuration ``operand_buffet_respin``, views from ``make respin-handoff``
+in ``build/handoff_respin/``, which also holds the tile's), and release 1.0's
+tile, unchanged. The respin keeps release 1.1's function, ports, pins, pin
+order and outline; every cell of the top is placed and routed again. The run
+records are Respin of the top, PE input window and Release 1.2. Release 1.1
+(the control reset flush made as a functional ECO on release 1.0's routed
+top, configuration ``operand_buffet_eco``) and release 1.0 are recorded in
+the run records Functional ECO: control reset flush, Release 1.1 and Release
+1.0.
 
 Outline and pins
 ----------------
@@ -59,36 +61,44 @@ east a child's pins are ``pe_rd_valid``, ``pe_rd_shrink``, its five
 ``pe_rd_offset`` bits, its four ``pe_credit`` bits, ``pe_rd_ready``,
 ``pe_data_valid`` and its 64 ``pe_data`` bits. The coordinates are those of
 the floorplan of the layouts of ``dad34a6``, which has not changed since
-commit ``0c2ab2d``.
+commit ``0c2ab2d``. The respin keeps them: the pin sections of its final DEF
+and of release 1.0's, both rebuilt from ``64822e7``, are equal line for line,
+and the tiles and SRAMs stand in the same places.
 
 Clocks
 ------
 
 ``clk`` enters on M4 at the southwest corner, 2 um above the south edge. The
-top's tree is a locked trunk of LVT buffers from that pin to the die centre,
-then an H-tree to the four tile columns, each node feeding one north and one
-south tile. Each SRAM has a clock buffer of its own beside its pin. The
-tree of the top's own registers is delayed so that its mean lands 35 ps ahead
-of the middle of the tiles' window.
+top's tree is a locked trunk of LVT buffers from that pin to a centre node
+10 um west of the die centre. From there an H-tree of LVT buffers runs to the
+four tile columns, each node feeding one north and one south tile, and a
+second branch, a chain of six SLVT buffers and an SLVT tree, feeds the top's
+own registers; each SRAM has a clock buffer of its own beside its pin. The
+chain is sized so that the tiles' flip-flops lag the top's reference
+register by nearly the same at SS and FF, which sets the window of the PE
+inputs (Operand buffet hierarchy, Clocking).
 
 =============================  ============  =================  =========================================
 figure                         limit         value              run
 =============================  ============  =================  =========================================
-insertion across the block     650 ps        569.6 ps SS,       flat timing on the layouts of
-                                             377.7 ps FF        ``dad34a6`` (runs t17 and r22)
-skew across the block          120 ps        67.7 ps SS,        the same
-                                             75.3 ps FF
-skew in a tile                 60 ps         51.5 ps            the same
-top latency and skew           --            489.4 ps, 32.8 ps  the top's sign-off run on the same
-                                                                layouts, at SS
+insertion across the block     650 ps        574.7 ps SS,       ``make respin-flat-timing`` in release
+                                             384.9 ps FF        1.2's clean checkout
+skew across the block          120 ps        57.0 ps SS,        the same
+                                             57.4 ps FF
+skew in a tile                 60 ps         51.5 ps SS,        the same
+                                             47.0 ps FF
+lag of ``u_tile_4`` behind     --            12.9 ps SS,        ``make respin-clock-branches`` on the
+the reference register                       20.7 ps FF         same layout
+top latency and skew           --            501.2 ps, 26.5 ps  the top's sign-off run in release 1.2's
+                                                                ``make signoff``, at SS
 tile latency and skew          --            231.6 ps, 46.5 ps  the tile's sign-off run
 =============================  ============  =================  =========================================
 
 ``ctrl_clk`` (200 MHz, asynchronous to ``clk``) enters on the west edge at
 y = 240.924 um. It clocks only the control side of the control port and the
 control reset synchronizer, whose flip-flops form scan chain 83. Flat timing
-of the release 1.1 top gives its insertion as 106.5 ps at SS and 61.6 ps at
-FF over its 54 registers (``make eco-flat-timing``).
+of the respin gives its insertion as 98.2 ps at SS and 58.0 ps at FF over its
+54 registers (``make respin-flat-timing``).
 
 Every port budget below counts from the mean arrival of its clock at the
 block's own registers, not from the clock pin. The constraints find that
@@ -199,6 +209,19 @@ domain. In the shift constraints ``scan_en`` is held high. In ``func``
 it a whole shift cycle (10 ns) before the next active edge. The top bounds
 it to 5 ns from the pin, of which the tile takes at most 2 ns.
 
+Spare cells
+-----------
+
+The respin's top carries 68 spare cells for a later fix in the metal layers
+alone: 16 unclocked scan flip-flops and 52 gates in three groups, in the
+spine by the credit and multicast registers (20), over the control port (28)
+and by the fill port's ready logic (20). Each has a tie cell of its own that
+holds every input low; outputs are open, and no spare flip-flop is clocked or
+on a scan chain. They are named ``spare_<group>_<kind>_<n>`` (ties
+``_tie``), add 14.1 um2 of cells, and are counted apart from the function's
+cells in every size figure (Operand buffet hierarchy, Spare cells). The tile
+has none.
+
 March test
 ----------
 
@@ -251,26 +274,27 @@ the cells and leave out the bumps and the package.
 =====================  ===========  ========================  ==============================================
 drop                   limit        value                     run
 =====================  ===========  ========================  ==============================================
-tile at peak           0.5%         0.267% VDD, 0.262% VSS    the tile's sign-off run on the layouts of
-                                                              ``dad34a6``
-top at peak            1.9%         1.672% VDD, 1.829% VSS    the top's sign-off run on the same layouts
-both levels at         3% a rail    2.424% VDD, 2.613% VSS    ``scripts/ir_sum.py`` on those two runs
+tile at peak           0.5%         0.267% VDD, 0.262% VSS    the tile's sign-off run in release 1.2's
+                                                              ``make signoff``
+top at peak            1.9%         1.582% VDD, 1.814% VSS    the respin top's sign-off run in the same
+both levels at         3% a rail    2.311% VDD, 2.595% VSS    ``make respin-ir-sum`` on those two runs
 1.25 x peak
 =====================  ===========  ========================  ==============================================
 
-The top's worst points are at (111.1, 182.8) um on VDD and (111.0, 182.5) um
-on VSS, in the spine. The power behind these figures is 12.31 mW for a tile
-and 191.98 mW for the block, of which 156.44 mW is counted for the macros
-(the eight SRAMs at 4.17 to 4.31 mW each, and the eight tiles); see the run
-record Static IR drop at peak power.
+The top's worst points are at (110.9, 186.0) um on VDD and (110.9, 186.3) um
+on VSS, in the spine, at an SRAM's clock buffer. The power behind these
+figures is 12.31 mW for a tile and 192.50 mW for the block, of which
+156.49 mW is counted for the macros (the eight SRAMs and the eight tiles);
+see the run records Static IR drop at peak power and Release 1.2.
 
 Views
 -----
 
-``make eco-handoff`` writes the ECO top's views of release 1.1 to
-``build/handoff_eco/``, in the same set and from the same scripts as below.
-``make handoff`` writes the views of both levels to ``build/handoff/``, each
-file named after its level.
+``make respin-handoff`` writes release 1.2's views of both levels to
+``build/handoff_respin/``: the respin top's and the tile's, each file named
+after its level. ``make eco-handoff`` (release 1.1, ``build/handoff_eco/``)
+and ``make handoff`` (release 1.0, ``build/handoff/``) write the earlier
+releases' sets from the same scripts.
 
 =================  =========================  ==========================================
 view               files                      corners and modes
@@ -279,6 +303,9 @@ GDS                ``.gds``                   --
 abstract           ``.lef``                   --
 timing             ``_SS.lib``, ``_TT.lib``,  SS, TT and FF, from the ``func``
                    ``_FF.lib``                constraints
+shift timing       ``_shift_SS.lib``,         SS, TT and FF, from the ``shift``
+                   ``_shift_TT.lib``,         constraints
+                   ``_shift_FF.lib``
 netlist            ``.v``                     final, with the scan chains stitched
 parasitics         ``.spef``                  one extraction, one set of RC rules for
                                               every corner
@@ -287,13 +314,15 @@ constraints        ``_func.sdc``,             func (``clk`` 1.45 GHz, ``ctrl_clk
 =================  =========================  ==========================================
 
 Each Liberty view is written from the routed layout in a session of its own
-corner, from the functional constraints without the port drivers. The abstract
+corner and mode, from that mode's constraints without the port drivers; the
+top's shift views time its tiles from the tiles' shift views. The abstract
 is written in the SS session, with its obstructions clipped to the outline.
 The top's GDS holds the tile's GDS and the standard cells, and leaves the
 ``fakeram_256x128`` cells empty, so the chip must merge the SRAM layout. The
 top's views are written like the tile's, one corner a session, and
-``make read-views`` reads both levels' abstracts and SS, TT and FF views
-back: the pins, their sides and layers, and the timing arcs at each corner.
+``make respin-read-views`` reads both levels' abstracts and their views of
+each corner and mode back: the pins, their sides and layers, and the timing
+arcs (run record Hand-off views).
 
 Estimates and unchecked items
 -----------------------------
@@ -315,7 +344,9 @@ Estimates and unchecked items
 * Equivalence with the RTL was proved with ``scan_en`` low, and the
   ``scan_out`` ports were not compared.
 * Power comes from activity without cell delays, so glitch power is left out.
-* The top's gate-level runs in sign-off simulate the tiles from their RTL;
-  the tiles' netlists run in the tile's own gate-level runs.
-* The hand-off timing views carry the ``func`` mode only; shift-mode timing
-  is in the shift constraints.
+* The top's gate-level runs in sign-off simulate the tiles from their RTL.
+  An own check (``make respin-gates``) runs the workload and March on the
+  top's final netlist with all eight tiles as their final netlist, without
+  timing (run record Gate-level runs of the whole hierarchy).
+* No chip-level tool has read the shift-mode views; only the project's own
+  read-back has.

@@ -347,7 +347,8 @@ the register branch as cells and gave it SLVT buffers, which slow down less
 from FF to SS than LVT ones (1.5 to 1.7 times against 1.6 to 1.9 in the kit's
 tables at our loads). The table gives the paths from the centre node to a
 flop at the tile's mean arrival and to the reference register, timed flat
-(both levels' netlists and parasitics, ``flow/clock_branches.tcl``). Release
+(both levels' netlists and parasitics, ``make respin-clock-branches`` and
+``make eco-clock-branches``). Release
 1.1 is the layout of ``9115006``; the respin is its run n7
 (``runs/respin.rst``).
 

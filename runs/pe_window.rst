@@ -168,8 +168,11 @@ u_tile_3   func   respin   304.7 / 288.1 (+16.6)        802.4 / 819.8 (+17.5)
 In ``shift`` the earliest arrivals and hold requirements at FF are the same
 as in ``func``, and setup at SS has more than 6 ns to spare.
 
-In flat timing the tiles' flops lag the reference register by 12.9 ps at SS
-and 20.7 ps at FF at ``u_tile_4`` (18.4 and 34.9 ps before), and by 10.0 and
+In flat timing (``make respin-clock-branches``, ``make eco-clock-branches``)
+the PE inputs have +15.4 ps of setup at SS and +15.1 ps of hold at FF on the
+respin (+2.92 and +9.30 ps on release 1.1's ECO top), the narrowest of all
+paths between the levels, and the tiles' flops lag the reference register by
+12.9 ps at SS and 20.7 ps at FF at ``u_tile_4`` (18.4 and 34.9 ps before), and by 10.0 and
 19.1 ps at ``u_tile_3`` (14.5 and 33.1 ps before). Sign-off's ``slack``
 check, read per endpoint, gives the PE inputs +21.9 ps of setup at SS and
 +9.1 ps of hold at FF on n7, against +10.6 and +2.4 ps on release 1.1, and

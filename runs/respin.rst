@@ -86,16 +86,26 @@ sign-off setup / hold, whole top  +11.0 ps      +9.1 ps       ``--only slack``, 
 sign-off PE inputs, setup / hold  +21.9 ps      +9.1 ps       ``--only slack``, n7 (per endpoint)
 shift mode, setup / hold          +6,120 ps     +9.1 ps       ``--only slack``, n7
 flow PE report, setup / hold      +15.3 ps      +15.4 ps      ``make respin-pe-report``, n7
-flat PE inputs, setup / hold      +15.4 ps      +15.1 ps      ``flow/clock_branches.tcl``, n7
+flat PE inputs, setup / hold      +15.4 ps      +15.1 ps      ``make respin-clock-branches``, n7
+flat, top registers into tiles    +89.1 ps      +46.6 ps      ``make respin-clock-branches``, n7
+flat, out of the tiles            +77.4 ps      +72.8 ps      ``make respin-clock-branches``, n7
 flat timing, whole design         +13.1 ps      +2.5 ps       ``make respin-flat-timing``, n7
-lag, ``u_tile_4`` / ``u_tile_3``  12.9 / 10.0   20.7 / 19.1   ``flow/clock_branches.tcl``, n7
+lag, ``u_tile_4`` / ``u_tile_3``  12.9 / 10.0   20.7 / 19.1   ``make respin-clock-branches``, n7
 insertion, flat                   574.7 ps      384.9 ps      ``make respin-flat-timing``, n7
 skew across the block, flat       57.0 ps       57.4 ps       ``make respin-flat-timing``, n7
 skew inside a tile, flat          51.5 ps                     ``make respin-flat-timing``, n7
 ================================  ============  ============  ===================================
 
 The flat hold of +2.5 ps at FF lies inside a tile (its own short paths), as in
-release 1.1 (+2.51 ps), and is no lower than there. The lag still differs by
+release 1.1 (+2.51 ps), and is no lower than there. Every path between the
+levels has at least +15.4 ps of setup at SS and +15.1 ps of hold at FF in flat
+timing, the PE inputs being the narrowest; release 1.1's ECO top had +2.92
+and +9.30 ps there (``make eco-clock-branches``). The clock branch figures
+came first from ``flow/clock_branches.tcl`` run by hand on n7; ``make
+respin-clock-branches`` and ``make eco-clock-branches`` ran it again, with
+the paths between the levels added, on the layouts that CI rebuilt from
+``64822e7`` (the same final DEFs), and gave the same lag and PE figures
+(``reports/release_1_2_clock_branches.txt``). The lag still differs by
 7.8 ps between the corners at ``u_tile_4`` and 9.1 ps at ``u_tile_3``
 (16.5 and 18.7 ps before). The rest of the window came from the PE inputs'
 port buffers, one a port in the respin against up to two in release 1.1
@@ -163,5 +173,5 @@ with 30 checks (``record`` not applicable in the run that writes the row;
 lines in ``reports/respin_n7_signoff_record.txt``), and writes the respin's
 rows to ``signoff.csv``. Setup is +11.0 ps and hold +9.1 ps over the whole
 top, and power at the workload 192.5 mW with the tiles (191.99 mW for
-release 1.1's ECO top). The release bars (``--release``) and ``make
-signoff`` on a clean checkout have not been run.
+release 1.1's ECO top). ``make signoff`` on a clean checkout and the
+release bars (``--release``) ran for release 1.2 (``signoff_release_1_2.rst``).
