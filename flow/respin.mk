@@ -76,6 +76,19 @@ respin-gates:
 	$(MAKE) --no-print-directory gatesim-hier GATES_TOP_NETLIST=$(RESPIN_FLOW)/final.v
 respin-checks: $(addprefix respin-,$(RESPIN_CHECKS:eco-%=%)) respin-gates
 
+# FURTHER DRC DRAWS
+# Sign-off's drc check on the respin with further seeds, each in its own folder, after make
+# signoff or make respin-handoff; read like make drc-seeds. RESPIN_DRC_JOBS sets each run's jobs.
+RESPIN_DRC_JOBS ?= 4
+.PHONY: respin-drc-seeds
+respin-drc-seeds: respin-handoff
+	@mkdir -p build/signoff
+	$(foreach seed,$(DRC_SEEDS),\
+		signoff run signoff/$(RESPIN).toml --only drc --seed $(seed) -j $(RESPIN_DRC_JOBS) --out build/signoff/drc_$(RESPIN)_s$(seed) \
+		> build/signoff/drc_$(RESPIN)_s$(seed).log 2>&1 &) wait
+	$(PYTHON) scripts/drc_seeds.py --json build/signoff/respin_drc_seeds.json \
+		$(foreach seed,$(DRC_SEEDS),build/signoff/drc_$(RESPIN)_s$(seed))
+
 # RECORD PICTURES
 .PHONY: respin-pictures
 respin-pictures:
