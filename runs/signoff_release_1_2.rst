@@ -140,7 +140,10 @@ CI
 ``.ci/run`` on a fresh clone of ``64822e7`` with an empty ``HOME`` (and the
 locked files beside it, for the lock step) passed 27 of 27 steps in 29
 minutes, beside ``make signoff``. Its flow rebuilt the tile, release 1.0's
-top, the ECO top and the respin.
+top, the ECO top and the respin. On a fresh clone of ``cc57437`` (the
+release record and the clock branch report's make targets added), ``.ci/run``
+passed 27 of 27 steps in 31 minutes, beside three DRC runs, and its flow gave
+the same final DEFs of the tile and the respin.
 
 Pins, outline and the picture
 -----------------------------

@@ -155,5 +155,7 @@ the ECO's benches; the top's design, bench, mutant and coverage checks; the
 tile's design, bench and mutant checks; and the flow of every level through
 GDS with its results, floorplan, scan and equivalence checks, the respin's
 gate-level hierarchy runs and the early sign-off checks.
-On a fresh clone of `64822e7` with an empty `HOME`, `.ci/run` passes 27 of 27
-steps in 29 minutes ([release 1.2 record, CI](runs/signoff_release_1_2.rst)).
+On fresh clones of `64822e7` and of `cc57437` with an empty `HOME`, `.ci/run`
+passes 27 of 27 steps in 29 and 31 minutes, beside other runs
+([release 1.2 record, CI](runs/signoff_release_1_2.rst)); later commits add
+the make target `respin-drc-seeds` and documents.
