@@ -10,7 +10,12 @@ chains and a supply grid that ends on M9 under a bump array. Ports, registers
 and their behaviour are specified in the interface document (Interface), and
 the structure and budgets in the plan (Operand buffet hierarchy).
 
-Release 1.2 is handed off: a respin of the top from release 1.1's RTL,
+Release 1.2 is held back from hand-off. It passes sign-off and the
+release bars, but a further draw of sign-off's DRC windows found one M3
+corner spacing violation in its top (run record DRC coverage, Respin top).
+Until a fix in metal is signed off, release 1.1 stays the hand-off; its
+figures are in the run record Release 1.1. This document describes release
+1.2: a respin of the top from release 1.1's RTL,
 placed and routed again with a new ``clk`` tree and 68 spare cells (sign-off
 configuration ``operand_buffet_respin``, views from ``make respin-handoff``
 in ``build/handoff_respin/``, which also holds the tile's), and release 1.0's

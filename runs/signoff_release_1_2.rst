@@ -1,7 +1,9 @@
 Release 1.2
 ===========
 
-Release 1.2 is the respin of the top (``respin.rst``): release 1.1's RTL, the
+Release 1.2 passes sign-off and the release bars, but is held back from
+hand-off by one DRC violation that a further draw found after the release
+runs (What was not checked, below). It is the respin of the top (``respin.rst``): release 1.1's RTL, the
 control reset flush included, placed and routed again with a new ``clk`` tree
 that widens the PE input window (``pe_window.rst``) and 68 spare cells, with
 release 1.0's tile unchanged. Everything below ran in one clean checkout of
@@ -167,8 +169,13 @@ What was not checked
 * No frozen table applies to the respin, since every cell is placed again;
   the spare cells are there for the next change, which the frozen check with
   ``base_layers`` will judge.
-* The DRC of the respin is sign-off's sample of windows; ``make drc-seeds``
-  was not run on it.
+* The DRC of the respin is sign-off's sample of windows. After the release
+  runs, ``make respin-drc-seeds`` drew three further samples in the same
+  checkout: seeds 1 and 3 pass, and seed 2 fails on one M3.S.6 marker (20 nm
+  corner to corner) at (206.59, 236.93) um, which is real in the merged GDS
+  (``drc_coverage.rst``, Respin top). Release 1.2 is therefore held back from
+  hand-off until a fix in metal is signed off, and release 1.1 stays the
+  hand-off.
 * The sub-make of the own checks warns that two rules make the respin's
   shift views (the ECO's rule, pointed at the respin's folder, and the
   respin's own); the views were already built, and neither ran.

@@ -15,10 +15,16 @@ and `integration.rst` (the block as chip integration sees it).
 
 ## Releases
 
-**Release 1.2 is the hand-off, commit `64822e7`.** It is a respin of the top from
+**Release 1.2, commit `64822e7`, is held back from hand-off.** It passes `make
+signoff` and the release bars, but a further draw of sign-off's DRC windows
+(`make respin-drc-seeds`, seed 2) found one M3 corner-to-corner spacing
+violation in its top, a real one in the merged GDS
+([DRC coverage](runs/drc_coverage.rst)). Until a fix in metal is made on the
+routed database and signed off again, **release 1.1 stays the hand-off**.
+Release 1.2 is a respin of the top from
 release 1.1's RTL, placed and routed again with a new `clk` tree that widens
 the PE input window, and 68 spare cells for a later fix in metal only. The
-tile is release 1.0's, unchanged. The hand-off is the sign-off configuration
+tile is release 1.0's, unchanged. Its set is the sign-off configuration
 `operand_buffet_respin` with the tile's `buffet_tile`, and `make
 respin-handoff` writes both levels' views, in `func` and `shift`, to
 `build/handoff_respin/` ([release 1.2 record](runs/signoff_release_1_2.rst),
@@ -26,7 +32,9 @@ respin-handoff` writes both levels' views, in `func` and `shift`, to
 
 **Release 1.1** is commit `9115006`: release 1.0 with a control reset flush
 made as a functional ECO on its routed top ([release 1.1
-record](runs/signoff_release_1_1.rst)). Its documents are superseded on
+record](runs/signoff_release_1_1.rst)); its set is the configuration
+`operand_buffet_eco` with the tile, views from `make eco-handoff` and `make
+handoff`. Its documents are superseded on
 three reset rules, which the synchronizer model showed to be too short
 ([synchronizer model](runs/synchronizer_model.rst)): `ctrl_rst_n` must be
 low across at least four rising `ctrl_clk` edges (not three), a pulse on
@@ -100,18 +108,25 @@ Closed:
   and over the whole top in sign-off, carries 68 spare cells counted apart,
   and signs off with the tile in one clean checkout, with the release bars
   (SIGNOFF PASS at the tile and the respin top in `make signoff` and with `--release`).
+  It is held back by the DRC violation below.
 - Releases 1.0 and 1.1 signed off and stay buildable; `signoff/pending` is
   empty.
 
 Open and not checked:
+- Release 1.2's top has at least one DRC violation that its sign-off draw
+  did not reach: M3.S.6 (20 nm corner to corner) at (206.59, 236.93) um,
+  between net `net62383` and an M3 via pad beside it, found by seed 2 of
+  `make respin-drc-seeds` (seeds 1 and 3 pass). It needs an ECO stage on the
+  routed database, a new sign-off and further draws; how many such corners
+  lie in the windows no draw has checked is not known.
 - The PE window's hold end at FF has 1.1 ps over its +8 ps target, and the
   flow reads it 6 to 8 ps better than sign-off, so a change to the `clk`
   sinks must be judged by sign-off. Review rows C4, C7 and C11 of the
   respin's clock plan are proposals not taken ([design review](doc/design_review.rst)).
 - The gate-level hierarchy runs have no timing; no chip-level tool has read
   the shift-mode views.
-- DRC is checked on samples of windows whose union was not measured, on the
-  respin only in sign-off's own draw ([DRC coverage](runs/drc_coverage.rst)).
+- DRC is checked on samples of windows whose union was not measured
+  ([DRC coverage](runs/drc_coverage.rst)).
 - The SRAM's timing and power views are placeholders, so figures through the
   macros are estimates.
 - The released bench is deterministic RTL simulation with reset pulses
@@ -140,13 +155,15 @@ signed off.
   command on both, then the own checks; with `SIGNOFF_RECORD=1` it writes
   both configurations' figures to `runs/signoff.csv`.
 - `make respin-checks` runs the own checks on the respin top, `make
-  gatesim-hier` the workload and March on a top's final netlist with all
-  eight tiles as netlists, `make eco-bench` the clock-ratio cases and `make
-  eco-bench-sync` the bench with the random synchronizer model.
+  respin-clock-branches` (after `make respin-flat-timing`) the flat report
+  of the clock branches, the tiles' lag and the paths between the levels,
+  `make gatesim-hier` the workload and March on a top's final netlist with
+  all eight tiles as netlists, `make eco-bench` the clock-ratio cases and
+  `make eco-bench-sync` the bench with the random synchronizer model.
 - `make bench` and `make bench-verilator` run the bench, `make model` the
   protocol models (outside CI), `make record-pictures` and `make
   respin-pictures` the small layout pictures in `runs/`, and `make drc-seeds`
-  further draws of the sign-off DRC windows.
+  and `make respin-drc-seeds` further draws of the sign-off DRC windows.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs four groups side by side and ends with one line of passed and
