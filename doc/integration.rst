@@ -10,16 +10,17 @@ chains and a supply grid that ends on M9 under a bump array. Ports, registers
 and their behaviour are specified in the interface document (Interface), and
 the structure and budgets in the plan (Operand buffet hierarchy).
 
-Release 1.2 is held back from hand-off. It passes sign-off and the
-release bars, but a further draw of sign-off's DRC windows found one M3
-corner spacing violation in its top (run record DRC coverage, Respin top).
-Until a fix in metal is signed off, release 1.1 stays the hand-off; its
-figures are in the run record Release 1.1. This document describes release
-1.2: a respin of the top from release 1.1's RTL,
+Release 1.2 is handed off, with one known DRC violation that a further draw
+of sign-off's DRC windows found after its release runs (run record DRC
+coverage, Respin top): an M3 corner 16 nm from a via pad of ``u_tile_2``
+that lies 17 nm outside the tile's outline, where the tile's abstract does
+not show it. It needs a fix in metal before tape-out; the same corner occurs
+once in releases 1.0 and 1.1 (a probe of their GDS, not judged by the deck).
+Release 1.2 is a respin of the top from release 1.1's RTL,
 placed and routed again with a new ``clk`` tree and 68 spare cells (sign-off
 configuration ``operand_buffet_respin``, views from ``make respin-handoff``
-in ``build/handoff_respin/``, which also holds the tile's), and release 1.0's
-tile, unchanged. The respin keeps release 1.1's function, ports, pins, pin
+in ``build/handoff_respin/``, which also holds the tile's), with release
+1.0's tile, unchanged. The respin keeps release 1.1's function, ports, pins, pin
 order and outline; every cell of the top is placed and routed again. The run
 records are Respin of the top, PE input window and Release 1.2. Release 1.1
 (the control reset flush made as a functional ECO on release 1.0's routed
@@ -322,6 +323,9 @@ Each Liberty view is written from the routed layout in a session of its own
 corner and mode, from that mode's constraints without the port drivers; the
 top's shift views time its tiles from the tiles' shift views. The abstract
 is written in the SS session, with its obstructions clipped to the outline.
+The tile's GDS has M3 via pads that reach up to 17 nm beyond its
+outline, which the abstract does not show, so a top's router may come too
+close to them (run record DRC coverage, Respin top).
 The top's GDS holds the tile's GDS and the standard cells, and leaves the
 ``fakeram_256x128`` cells empty, so the chip must merge the SRAM layout. The
 top's views are written like the tile's, one corner a session, and

@@ -68,15 +68,34 @@ Seed 2 finds one marker in a judged rule::
 
     fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (206.59, 236.93) in operand_buffet; stock blocks have none
 
-The marker is real, not an edge of a window: in the respin's merged GDS the
-M3 segment of signal net ``net62383`` (from ``load_slew62383`` to
-``u_tile_2`` pin ``fill_data[59]``), which ends at (206.586, 236.921) um,
-stands 3 nm across and 16 nm up from the corner of an M3 pad at (206.589,
-236.937) um under a row of three V2 cuts, about 16 nm corner to corner
-against the rule's 20 nm. The pad's net was not traced. The router reported
-no violation, since its rules do not hold this corner spacing. The release
-1.2 layout therefore carries at least one DRC violation that its sign-off
-draw did not reach; a fix on the routed database (the two nets' wires
-removed and routed again in an ECO stage) and a new sign-off, with further
-draws, are still to come. How many more such corners lie in the 60% of the
-die that no draw has checked is not known.
+The marker is real, not an edge of a window. In the respin's merged GDS the
+top's M3 segment of signal net ``net62383`` (from ``load_slew62383`` to
+``u_tile_2`` pin ``fill_data[59]``) ends at (206.586, 236.921) um, 3 nm
+across and 16 nm below the corner of an M3 pad at (206.589, 236.937) um that
+carries V2 and V3 cuts. The pad belongs to the tile's GDS: the tile's layout
+has M3, M2 and M4 shapes that reach up to 17 nm below its outline (and some
+beyond its north edge), and the tile's abstract clips its obstructions to
+the outline, so the top's router could not see the pad and reported no
+violation.
+
+A probe of the merged GDS (``scripts/tile_edge_probe.py``, run with
+KLayout's Python module on layers 20, 30 and 40; a listing, not a check)
+lists the top's M2, M3 and M4 pieces within 20 nm of the tiles' shapes
+beyond their outlines, without touching them. None touches them, and it
+finds one piece on M3 and none on M2 or M4 in each of three tops:
+
+==================  ==========================================  ===========================
+top                 the top's M3 piece (um)                     tile pad beyond the outline
+==================  ==========================================  ===========================
+respin (1.2)        (206.568, 236.821) to (206.586, 236.921)    (206.589, 236.937), u_tile_2
+ECO top (1.1)       (68.184, 232.609) to (68.202, 236.921)      (68.205, 236.937), u_tile_0
+release 1.0 top     (68.184, 232.609) to (68.202, 236.921)      (68.205, 236.937), u_tile_0
+==================  ==========================================  ===========================
+
+The release 1.0 and ECO tops were those that CI rebuilt from ``64822e7``.
+Their corner has the same geometry as the respin's, but no sign-off draw has
+reached it, so the deck has not judged it. Every release so far therefore
+carries one such corner. The fix is still to come: an ECO stage on the
+routed database that routes the two wires again clear of the pads, and for
+later layouts an abstract, or a keep-out at the tiles' edges, that shows the
+shapes beyond the outline; then a new sign-off with further draws.

@@ -1,9 +1,9 @@
 Release 1.2
 ===========
 
-Release 1.2 passes sign-off and the release bars, but is held back from
-hand-off by one DRC violation that a further draw found after the release
-runs (What was not checked, below). It is the respin of the top (``respin.rst``): release 1.1's RTL, the
+Release 1.2 passes sign-off and the release bars. A further DRC draw after
+the release runs found one violation in its layout, which stays open (What
+was not checked, below). It is the respin of the top (``respin.rst``): release 1.1's RTL, the
 control reset flush included, placed and routed again with a new ``clk`` tree
 that widens the PE input window (``pe_window.rst``) and 68 spare cells, with
 release 1.0's tile unchanged. Everything below ran in one clean checkout of
@@ -173,9 +173,11 @@ What was not checked
   runs, ``make respin-drc-seeds`` drew three further samples in the same
   checkout: seeds 1 and 3 pass, and seed 2 fails on one M3.S.6 marker (20 nm
   corner to corner) at (206.59, 236.93) um, which is real in the merged GDS
-  (``drc_coverage.rst``, Respin top). Release 1.2 is therefore held back from
-  hand-off until a fix in metal is signed off, and release 1.1 stays the
-  hand-off.
+  (``drc_coverage.rst``, Respin top): the top's wire of ``net62383`` 16 nm
+  from a via pad of ``u_tile_2`` that lies beyond the tile's outline, which
+  the tile's abstract does not show. A probe finds the same corner once in
+  releases 1.0 and 1.1. It needs a fix in metal and a new sign-off before
+  tape-out.
 * The sub-make of the own checks warns that two rules make the respin's
   shift views (the ECO's rule, pointed at the respin's folder, and the
   respin's own); the views were already built, and neither ran.

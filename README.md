@@ -15,12 +15,16 @@ and `integration.rst` (the block as chip integration sees it).
 
 ## Releases
 
-**Release 1.2, commit `64822e7`, is held back from hand-off.** It passes `make
-signoff` and the release bars, but a further draw of sign-off's DRC windows
-(`make respin-drc-seeds`, seed 2) found one M3 corner-to-corner spacing
-violation in its top, a real one in the merged GDS
-([DRC coverage](runs/drc_coverage.rst)). Until a fix in metal is made on the
-routed database and signed off again, **release 1.1 stays the hand-off**.
+**Release 1.2 is the hand-off, commit `64822e7`,** with one known DRC
+violation, open: it passes `make signoff` and the release bars, but a further
+draw of sign-off's DRC windows (`make respin-drc-seeds`, seed 2) found one
+M3 corner-to-corner spacing violation at a tile's edge, real in the merged
+GDS. Its cause, the tile's via pads reaching 17 nm beyond the tile's outline
+where its abstract does not show them, gives the same corner once in
+releases 1.0 and 1.1 as well, by a probe of their GDS that the deck has not
+judged ([DRC coverage](runs/drc_coverage.rst)). It needs a fix in metal and
+a new sign-off before tape-out.
+
 Release 1.2 is a respin of the top from
 release 1.1's RTL, placed and routed again with a new `clk` tree that widens
 the PE input window, and 68 spare cells for a later fix in metal only. The
@@ -32,9 +36,7 @@ respin-handoff` writes both levels' views, in `func` and `shift`, to
 
 **Release 1.1** is commit `9115006`: release 1.0 with a control reset flush
 made as a functional ECO on its routed top ([release 1.1
-record](runs/signoff_release_1_1.rst)); its set is the configuration
-`operand_buffet_eco` with the tile, views from `make eco-handoff` and `make
-handoff`. Its documents are superseded on
+record](runs/signoff_release_1_1.rst)). Its documents are superseded on
 three reset rules, which the synchronizer model showed to be too short
 ([synchronizer model](runs/synchronizer_model.rst)): `ctrl_rst_n` must be
 low across at least four rising `ctrl_clk` edges (not three), a pulse on
@@ -108,17 +110,21 @@ Closed:
   and over the whole top in sign-off, carries 68 spare cells counted apart,
   and signs off with the tile in one clean checkout, with the release bars
   (SIGNOFF PASS at the tile and the respin top in `make signoff` and with `--release`).
-  It is held back by the DRC violation below.
 - Releases 1.0 and 1.1 signed off and stay buildable; `signoff/pending` is
   empty.
 
 Open and not checked:
-- Release 1.2's top has at least one DRC violation that its sign-off draw
-  did not reach: M3.S.6 (20 nm corner to corner) at (206.59, 236.93) um,
-  between net `net62383` and an M3 via pad beside it, found by seed 2 of
-  `make respin-drc-seeds` (seeds 1 and 3 pass). It needs an ECO stage on the
-  routed database, a new sign-off and further draws; how many such corners
-  lie in the windows no draw has checked is not known.
+- Release 1.2's top has a DRC violation that its sign-off draw did not
+  reach: M3.S.6 (20 nm corner to corner) at (206.59, 236.93) um, between
+  the top's wire of `net62383` and a via pad of `u_tile_2` that lies
+  17 nm outside the tile's outline, found by seed 2 of `make
+  respin-drc-seeds` (seeds 1 and 3 pass). The tile's GDS has M3 via pads up
+  to 17 nm beyond its outline that its abstract clips off, so the router
+  cannot see them. A probe of the merged GDS finds exactly one top M3 wire within 20 nm
+  of such a shape in each of the respin, release 1.0 and release 1.1 (at
+  (68.20, 236.93) um by `u_tile_0` in the latter two); only the respin's was
+  judged by the deck. The fix is an ECO stage on the routed database, an
+  abstract or keep-out that shows those shapes, and a new sign-off.
 - The PE window's hold end at FF has 1.1 ps over its +8 ps target, and the
   flow reads it 6 to 8 ps better than sign-off, so a change to the `clk`
   sinks must be judged by sign-off. Review rows C4, C7 and C11 of the
