@@ -181,4 +181,4 @@ gate-level hierarchy runs and the early sign-off checks.
 On fresh clones of `64822e7` and of `cc57437` with an empty `HOME`, `.ci/run`
 passes 27 of 27 steps in 29 and 31 minutes, beside other runs
 ([release 1.2 record, CI](runs/signoff_release_1_2.rst)); later commits add
-the make target `respin-drc-seeds` and documents.
+the make target `respin-drc-seeds`, a GDS probe script and documents.
