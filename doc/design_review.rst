@@ -645,7 +645,7 @@ layouts, and worked through at SS and FF on n5, the layout the plan describes.
      - PE slack rows of ``build/signoff/respin_a6_slack`` against
        ``respin_a5_slack``, port buffers in the ``layout/final.v`` of both
 
-We did not check the ``ctrl_clk`` tree, the SRAMs' clock buffers, the tile's
+Not checked: the ``ctrl_clk`` tree, the SRAMs' clock buffers, the tile's
 own tree and its 45 ps padding, the PE outputs, the TT window, the leaf buffer
 counts (101 against 175), the tree-stage estimate's 10 to 13 ps error on four
 layouts, or sign-off's clocks and electrical items on n5. The flow's PE report

@@ -272,7 +272,7 @@ pad size. A chip array of another pitch or phase means regenerating it, the
 top's grid and the sign-off sources (``make signoff-sources``).
 
 Static drop is judged at the workload's power, which is peak power, against
-each level's share of 2.4%. Our own sum scales both levels by 1.25 and adds
+each level's share of 2.4%. The project's own sum scales both levels by 1.25 and adds
 them against 3% a rail. Sign-off models each bump as four source points on
 its own net's strap with ideal supplies, so the figures run from the bump to
 the cells and leave out the bumps and the package.

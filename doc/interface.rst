@@ -7,7 +7,7 @@ is synchronous to ``ctrl_clk``. Signals are active high unless the name ends in
 ``_n``. A transfer on a valid and ready pair happens at a rising edge of ``clk``
 where both are high.
 
-We number edges of ``clk`` in the examples below. "At edge E" means that the
+Edges of ``clk`` are numbered in the examples below. "At edge E" means that the
 register in question takes its new value at that edge, so the port shows it
 during the cycle that follows.
 

@@ -8,7 +8,7 @@ one line a cycle to any subset of eight tiles. Each tile holds four child
 buffets in flip-flops, one for each PE row. A line leaves the parent only when
 every child that received it has returned a credit for it.
 
-We build it on ASAP7 at 1.45 GHz as eight copies of one hardened tile
+It is built on ASAP7 at 1.45 GHz as eight copies of one hardened tile
 (``buffet_tile``) under one top level (``operand_buffet``). Ports, registers
 and the behaviour seen at them are specified in the interface document
 (Interface). This document gives the structure, the cycle budgets, the sizes
@@ -236,8 +236,9 @@ Sizes
 
 The first synthesis set ``CHILD_DEPTH``. The plan estimated a tile of about
 32,000 instances and a top of about 28,000 of its own. At the largest accepted
-depth the tile comes to little more than half the planned size, so we take
-``CHILD_DEPTH`` = 30, the nearest, and correct the planned sizes below. The
+depth the tile comes to little more than half the planned size, so
+``CHILD_DEPTH`` = 30, the nearest, is taken, and the planned sizes below are
+corrected. The
 locked cell ceilings (64,000 and 56,000) are unchanged.
 
 ===============================  ==================  ==================
@@ -342,10 +343,10 @@ buffer costs about 30 ps of setup at SS for 14 ps of hold at FF.
 
 Release 1.1 missed this. Its register branch was LVT cells alone (a chain of
 three ``BUFx4``, the root and an LVT tree), which slow down more from FF to SS
-than the tiles' branch, whose H-tree wires do not slow down at all. We kept
-the register branch as cells and gave it SLVT buffers, which slow down less
+than the tiles' branch, whose H-tree wires do not slow down at all. The
+register branch stays as cells and is given SLVT buffers, which slow down less
 from FF to SS than LVT ones (1.5 to 1.7 times against 1.6 to 1.9 in the kit's
-tables at our loads). The table gives the paths from the centre node to a
+tables at these loads). The table gives the paths from the centre node to a
 flop at the tile's mean arrival and to the reference register, timed flat
 (both levels' netlists and parasitics, ``make respin-clock-branches`` and
 ``make eco-clock-branches``). Release
@@ -378,7 +379,7 @@ u_tile_3    1.1      14.5      33.1      18.7
 u_tile_3    respin   10.0      19.1      9.1
 ==========  =======  ========  ========  ==========
 
-We also weighed:
+Also weighed:
 
 * Repeaters in the H-tree, so that both branches are cell-dominated. One more
   ``BUFx16f`` level before the tiles' pins adds about 38 ps at SS and 21 ps at
@@ -426,7 +427,7 @@ made in the metal layers alone, with every cell of the base layers keeping its
 master and its place (sign-off's frozen check with ``base_layers``). The tile
 gets none.
 
-We size them from the control reset flush of release 1.1, which took seven
+They are sized from the control reset flush of release 1.1, which took seven
 scan flip-flops and eleven gates (INV, AO21, AOI211, AND3 and AND4) from the
 full library (Functional ECO: control reset flush, In the layout). Built from
 the spare kinds below, its three- and four-input gates take two cells each,
@@ -757,7 +758,7 @@ Shares of the drop
   along M6. Peak power is the workload run with random operands, every line
   broadcast and every row reading, with each SRAM taken at 3 mW.
 * Sign-off judges each level's drop at the workload's power, which is peak
-  power, against its share of 2.4%. Our own sum (``scripts/ir_sum.py``)
+  power, against its share of 2.4%. The project's own sum (``scripts/ir_sum.py``)
   scales both levels by 1.25 and adds them against 3% a rail.
 
 Timing budgets
@@ -799,7 +800,7 @@ the top passes these inputs through buffers only. The tile pads its short
 paths for those 30 ps. ``scan_en`` changes only between shift and capture and
 is bounded to 2 ns inside the tile.
 
-The paths we expect to bind are the retire decision with its arriving
+The paths expected to bind are the retire decision with its arriving
 credits, the mask-store read stages, the SRAM output through the bank select
 into the drain register (240 ps of derated macro delay), the send decision
 into the SRAM pins, and the child's rotate and read.

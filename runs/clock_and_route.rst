@@ -14,8 +14,8 @@ them from its own mean clock arrival, and the top passes them to the tile
 through buffers only, so the top's tree and the tile's tree differ by about
 50 ps at FF. The tile's one-hot offset decode takes nearly all of its 300 ps
 at SS, and its short paths into the same request slots are about 40 ps at FF.
-We let the tile pad its short paths for part of that window by an early
-minimum input delay:
+The tile pads its short paths for part of that window by an early minimum
+input delay:
 
 =====  ================  ===============  =========================================
 run    PE input minimum  route WNS, hold  result

@@ -97,9 +97,9 @@ their sets. Another top layout gets the same rule from one call of
 ``shift_views`` with its design, folder and level. No layout stage reads
 the shift views.
 
-Without ``FLOW_MODE`` the script writes the func views as before. We wrote
-the abstract and the SS and FF views of the tile and the ECO top again into
-a scratch folder, and ``cmp`` found them identical to those in the build
+Without ``FLOW_MODE`` the script writes the func views as before. The
+abstract and the SS and FF views of the tile and the ECO top were written
+again into a scratch folder, and ``cmp`` found them identical to those in the build
 folder.
 
 Source: the rules of ``flow/views.mk`` pointed at a scratch folder, four
@@ -139,7 +139,7 @@ Shift against func
 ~~~~~~~~~~~~~~~~~~
 
 The shift views hold the same pins and nearly the same arcs as the func
-views. We compared every table of every arc at SS and FF:
+views. Every table of every arc was compared at SS and FF:
 
 =================================  =========================  ======================
                                    ``buffet_tile``            ECO top
