@@ -12,6 +12,8 @@ include checks.mk
 include eco/eco.mk
 include flow/views.mk
 include flow/respin.mk
+include flow/edge.mk
+include flow/outline.mk
 
 PYTHON ?= python3
 LEVELS := buffet_tile operand_buffet

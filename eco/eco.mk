@@ -126,6 +126,7 @@ ECO_CHECKS := $(ECO_ROOT)/checks
 ECO_LEVELS := $(ECO_ROOT)/levels
 ECO_TILE := $(FLOW_ROOT)/buffet_tile
 ECO_SIGNOFF := build/signoff/operand_buffet_eco
+ECO_TILE_SIGNOFF := build/signoff/buffet_tile
 
 .PHONY: eco-checks eco-levels eco-flat-timing eco-check-targets eco-ir-sum eco-scan-shift \
 	eco-reset-xcheck eco-reset-xcheck-gates eco-read-views eco-equiv
@@ -163,14 +164,15 @@ eco-clock-branches: eco-levels
 eco-check-targets:
 	@mkdir -p $(ECO_CHECKS)
 	$(PYTHON) scripts/check_targets.py --top-netlist $(ECO_FLOW)/final.v --top-def $(ECO_FLOW)/final.def \
+		--tile-netlist $(ECO_TILE)/final.v --tile-def $(ECO_TILE)/final.def \
 		--workload-log $(ECO_SIGNOFF)/bench/run.test=workload.log --json $(ECO_CHECKS)/targets.json
 
 eco-ir-sum:
-	$(PYTHON) scripts/ir_sum.py --top $(ECO_SIGNOFF)
+	$(PYTHON) scripts/ir_sum.py --top $(ECO_SIGNOFF) --tile $(ECO_TILE_SIGNOFF)
 
 eco-scan-shift:
 	@$(PYTHON) scripts/scan_shift.py bench operand_buffet $(SCAN_ROOT)/operand_buffet_eco $(ECO_FLOW)/final.def \
-		$(ECO_FLOW)/final.v --tile-def $(scan_layout_buffet_tile) --more-netlists $(FLOW_ROOT)/buffet_tile/final.v \
+		$(ECO_FLOW)/final.v --tile-def $(ECO_TILE)/final.def --more-netlists $(ECO_TILE)/final.v \
 		--models $(SCAN_CELL_MODELS)
 	$(call scan_shift_run,$(SCAN_ROOT)/operand_buffet_eco,eco-scan-shift,)
 
@@ -183,14 +185,14 @@ eco-reset-xcheck-gates:
 	@mkdir -p $(ECO_CHECKS)/reset_gates
 	@$(PYTHON) scripts/reset_xcheck.py lvt-models $(ECO_CHECKS)/reset_gates/lvt_models.v $(CELL_MODEL_FILES)
 	@$(PYTHON) scripts/reset_xcheck.py netlist $(ECO_CHECKS)/reset_gates/files.f \
-		$(ECO_FLOW)/final.v $(FLOW_ROOT)/buffet_tile/final.v \
+		$(ECO_FLOW)/final.v $(ECO_TILE)/final.v \
 		--models $(CELL_MODEL_FILES) $(ECO_CHECKS)/reset_gates/lvt_models.v
 	$(call reset_xcheck_run,$(ECO_CHECKS)/reset_gates,eco-reset-xcheck-gates,,$(call simulate_gates,$(ECO_CHECKS)/reset_gates/files.f,reset_xcheck_tb))
 
 eco-read-views:
-	$(PYTHON) scripts/read_views.py $(FLOW_ROOT)/buffet_tile/views/buffet_tile.lef \
-		$(foreach tag,$(VIEW_CORNERS),$(FLOW_ROOT)/buffet_tile/views/buffet_tile_$(tag).lib \
-			$(FLOW_ROOT)/buffet_tile/views/buffet_tile_shift_$(tag).lib) \
+	$(PYTHON) scripts/read_views.py $(ECO_TILE)/views/buffet_tile.lef \
+		$(foreach tag,$(VIEW_CORNERS),$(ECO_TILE)/views/buffet_tile_$(tag).lib \
+			$(ECO_TILE)/views/buffet_tile_shift_$(tag).lib) \
 		$(ECO_FLOW)/views/operand_buffet.lef $(foreach tag,$(VIEW_CORNERS),$(ECO_FLOW)/views/operand_buffet_$(tag).lib \
 			$(ECO_FLOW)/views/operand_buffet_shift_$(tag).lib) \
 		--out $(ECO_CHECKS)/read_views.txt

@@ -1,0 +1,106 @@
+include = ["signoff/buffet_tile.limits.toml", "signoff/buffet_tile_power.toml"]
+design = "designs/buffet_tile.json"
+
+[vars]
+flow = "build/flow"                # the flow's build folder, -D flow=... for another
+
+[files]
+synth = "$flow/buffet_tile/synth/buffet_tile.v"
+def = "$flow/buffet_tile_edge/final.def"
+gds = "$flow/buffet_tile_edge/final.gds"
+
+# FROZEN
+# Release 1.2's routed tile. The change moves the supply shapes at the north and south edges
+# inside the outline and routes again the signal nets that come near them.
+[frozen]
+start = "$flow/buffet_tile/final.def"
+keep = ["ports", "netlist", "logic", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V5", "M6"]
+reason = "the grid's edge rails, their V1 arrays and via stacks, and the M5 straps' ends change on M1 to M5 and V1 to V4, where the rerouted signal nets lie too; V5 and M6 hold the straps and the tile's supply pins, which are kept"
+
+# GOALS OF THE CHANGE
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/buffet_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/buffet_tile_shift.sdc"]
+
+# PORT BUDGETS
+# The tile's own budgets, from the plan's timing budgets (not locked).
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pe_*"
+modes = ["func"]
+input_ns = [-0.030, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rst_n", "fill_valid", "fill_data", "free_credit", "offset_error"]
+modes = ["func"]
+input_ns = [0.0, 0.2758]
+output_ns = [0.0, 0.2758]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.2068]
+output_ns = [0.0, 0.2068]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# TEST
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched in the layout"
+
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
