@@ -3,8 +3,73 @@ set mode [expr {[info exists env(FLOW_MODE)] ? $env(FLOW_MODE) : "func"}]
 source flow/$env(FLOW_LEVEL)/settings.tcl
 set design [expr {[info exists settings(top)] ? $settings(top) : $env(FLOW_LEVEL)}]
 set sdc_file constraints/${design}_$mode.sdc
-set spef_file $env(FLOW_BUILD)/final.spef
+array set signoff_tag {slow SS typical TT fast FF}
+set tag $signoff_tag([lindex $env(FLOW_CORNERS) 0])
+
+# PARASITICS
+# The flow's own extraction, or with PE_PARASITICS a sign-off run folder's file of this corner.
+# The two extractions differ on the top's clock tree: at FF on the respin the tiles' clock pins
+# come about 10 ps later in sign-off's and the top's registers about 5 ps later. A file of another
+# layout would leave the nets it lacks without wires, so the run must have timed this layout.
+proc same_layout {folder} {
+    global build
+    set theirs $folder/layout/final.def
+    if {![file exists $theirs]} { error "no layout at $theirs" }
+    set same [expr {[file size $theirs] == [file size $build/final.def]}]
+    set first [open $theirs rb]
+    set second [open $build/final.def rb]
+    while {$same && ![eof $first]} { set same [expr {[read $first 1048576] eq [read $second 1048576]}] }
+    close $first
+    close $second
+    if {!$same} { error "$folder timed another layout than $build/final.def" }
+}
+set build $env(FLOW_BUILD)
+if {[info exists env(PE_PARASITICS)] && $env(PE_PARASITICS) ne ""} {
+    same_layout $env(PE_PARASITICS)
+    set spef_file $env(PE_PARASITICS)/parasitics/$tag.spef
+    if {![file exists $spef_file]} { error "no parasitics of corner $tag at $spef_file" }
+} else {
+    set spef_file $build/final.spef
+}
+
+# REFERENCE REGISTER
+# With PE_REFERENCE a sign-off run folder, the port budgets count from the register that its timing
+# check of this mode and corner counted from, as its effective constraints name it. The
+# constraints keep their pick in the variable outside, which a write trace points at that register
+# before any port delay is set. Only the clock pin changes, the budgets stay the constraints' own.
+set reference_from ""
+if {[info exists env(PE_REFERENCE)] && $env(PE_REFERENCE) ne ""} {
+    same_layout $env(PE_REFERENCE)
+    set effective $env(PE_REFERENCE)/timing/$mode/$tag/effective.sdc
+    if {![file exists $effective]} { error "no effective constraints of $mode $tag at $effective" }
+    set channel [open $effective]
+    set text [read $channel]
+    close $channel
+    if {![regexp {set_input_delay [^\n]*-clock \[get_clocks \{clk\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{pe_} $text -> reference_from]} {
+        error "no PE input counted from a clk register in $effective"
+    }
+    proc point_at_reference {name element operation} {
+        global reference_from reference_set
+        upvar 1 $name value
+        set at [lsearch -exact $value -reference_pin]
+        if {$at < 0} { error "the constraints picked no reference register" }
+        lset value [expr {$at + 1}] [get_pins $reference_from]
+        set reference_set 1
+    }
+    trace add variable ::outside write point_at_reference
+}
+
 source flow/setup.tcl
+if {$reference_from ne "" && ![info exists reference_set]} {
+    error "the constraints set no reference register in the variable outside, so PE_REFERENCE found nothing to change"
+}
+# Read again behind the constraints, in sign-off's order
+read_spef $spef_file
+
+# ANALYSIS
+# As sign-off sets it, with the constraints' derates
+set_operating_conditions -analysis_type on_chip_variation
+sta::set_crpr_enabled 1
 
 # One corner a session, as sign-off times it, so that the port budgets count from that corner's
 # own reference pin. A session of two corners picks another pin, 10 ps earlier at SS at r15, and
@@ -22,13 +87,34 @@ set channel [open $build/reports/pe_pins_${mode}_$corner.rpt w]
 # CLOCK ARRIVALS
 set early {}
 set late {}
+set flops {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     if {![string match *DF* [get_property [get_property [$pin instance] liberty_cell] name]]} continue
     lappend early [get_property $pin arrival_min_rise]
     lappend late [get_property $pin arrival_max_rise]
+    lappend flops $pin
 }
-puts $channel "mode $mode, corner $corner"
+puts $channel "mode $mode, corner $corner, parasitics $spef_file"
+puts $channel "analysis [sta::operating_condition_analysis_type], common-path pessimism removal [sta::crpr_enabled]"
 puts $channel "top flops early [spread $early] ps, late [spread $late] ps"
+
+# REFERENCE SPREAD
+# The flops within 0.05 ps of the mean midpoint of early and late arrival could each be the
+# constraints' pick, and sign-off's extraction ranks them otherwise. Their early arrivals bound
+# how far the hold figures move with the pick alone.
+set reference [lindex $outside [expr {[lsearch -exact $outside -reference_pin] + 1}]]
+set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / 2 / [llength $early]}]
+set candidates {}
+foreach pin $flops first $early last $late {
+    if {abs(($first + $last) / 2 - $mean) < 0.05} { lappend candidates $first }
+}
+set reference_early [get_property $reference arrival_min_rise]
+if {![llength $candidates]} { lappend candidates $reference_early }
+set reference_line [format "reference %s early %.1f late %.1f ps, %d flops near the mean midpoint %.1f ps, early %.1f to %.1f ps" \
+    [get_full_name $reference] $reference_early [get_property $reference arrival_max_rise] [llength $candidates] $mean \
+    [tcl::mathfunc::min {*}$candidates] [tcl::mathfunc::max {*}$candidates]]
+puts $channel $reference_line
+puts "PE_REPORT $mode $corner: $reference_line"
 for {set tile 0} {$tile < 8} {incr tile} {
     set pin [get_pins u_tile_$tile/clk]
     puts $channel [format "u_tile_%d/clk early %.1f late %.1f ps" $tile [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]

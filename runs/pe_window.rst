@@ -178,3 +178,154 @@ check, read per endpoint, gives the PE inputs +21.9 ps of setup at SS and
 +9.1 ps of hold at FF on n7, against +10.6 and +2.4 ps on release 1.1, and
 the whole top +11.0 and +9.1 ps. The flow reads this hold about 6 to 8 ps
 better than sign-off, so the window's hold end stays the one to watch.
+
+The flow's PE report against sign-off at FF
+-------------------------------------------
+
+The flow's PE report reads the respin's PE hold at FF 6 to 8 ps better than
+sign-off. The path below is sign-off's worst PE input at FF,
+``pe_rd_offset[129]`` into ``u_tile_6/pe_rd_offset[9]``, the same in ``func``
+and ``shift``. The flow's figures come from ``make respin-pe-report`` on
+release 1.2's layouts, and sign-off's from the timing check of the release run
+(``build/signoff/release_operand_buffet_respin``, ``func`` at FF, its hold
+report and its effective constraints). The other sign-off run of the respin
+(``build/signoff/operand_buffet_respin``) gives the same slacks on these pins.
+Sign-off's timing check was not run again.
+
+The path term by term
+~~~~~~~~~~~~~~~~~~~~~
+
+In ps at FF in ``func``. The last column is what each term adds to the flow's
+hold slack over sign-off's, and the column adds up to the 6.3 ps between the
+two slacks. Both registers named are in ``u_mask_store``.
+
+==============================================  ===================  ===================  ==========
+term                                            flow                 sign-off             flow's
+                                                                                          slack
+                                                                                          higher by
+==============================================  ===================  ===================  ==========
+reference register                              ``g_line[524]``      ``g_line[466]``
+                                                ``.line_mask[3]``    ``.line_mask[0]``
+early clock arrival there (launch)              292.6                297.4                -4.7
+port to tile pin (port buffer, wires)           14.1                 13.9                 +0.1
+late arrival at ``u_tile_6/clk`` (capture)       217.7                228.5                +10.8
+clock uncertainty                               8.0                  8.0                  0.0
+common-path pessimism removed                   0.0                  0.0                  0.0
+tile view's hold requirement                    65.6                 65.7                 +0.1
+derates on cells and wires                      0.95 early,          0.95 early,          0.0
+                                                1.05 late            1.05 late
+hold slack                                      +15.4                +9.1                 +6.3
+==============================================  ===================  ===================  ==========
+
+* **Derates.** Both read the derates of the top's constraints (5 % each way on
+  cells and wires, 10 % on the SRAM macro), and both time on-chip variation.
+  On sign-off's parasitics and from sign-off's register the flow's session
+  gives this path to within 0.01 ps of sign-off (table below), which it could
+  not with other derates.
+* **Common-path pessimism.** Both tools have its removal on and remove
+  nothing here. The launch is a port delay counted from the reference
+  register's clock pin, which neither timer treats as a clock path sharing the
+  trunk with the capture. The pessimism on the shared trunk (early against
+  late at ``clk_trunk_3/Y``, 14.3 ps in the flow and 14.9 ps in sign-off)
+  stays in both figures.
+* **Tile view.** Both read the same FF view of the tile. Its hold requirement
+  differs by 0.07 ps through the clock slew at the tile's pin (52.1 ps in the
+  flow, 52.6 ps in sign-off).
+* **Reference register.** The constraints pick it as each session reads them.
+  Sign-off's register, timed on the flow's wires (``make respin-pe-report
+  PE_REFERENCE=build/signoff/release_operand_buffet_respin``), has an early
+  arrival of 292.8 ps. The pick therefore accounts for 0.1 ps of the launch
+  term and the wires for the other 4.6 ps.
+* **Parasitics.** The rest comes from the two extractions of the same layout.
+  Sign-off's puts the top's clock trunk and the H-tree's long stages later
+  (table below). The tile's clock passes all of them, the top's registers only
+  the trunk, and the register branch below the trunk comes 1.3 ps sooner on
+  sign-off's wires. The tile's clock thus moves 6.2 ps more than the reference
+  register. With the port path and the tile's requirement the wires account
+  for 6.4 ps of the hold that the flow reads better.
+
+=====================================  ==========  ==========  ==============
+point on the clock tree                flow        sign-off    later in
+                                                               sign-off by
+=====================================  ==========  ==========  ==============
+``clk_trunk_3/Y``, early (launch)      98.9        104.8       5.9
+``clk_trunk_3/Y``, late (capture)      113.2       119.7       6.5
+``clk_half_east/Y``, late              168.5       179.1       10.6
+``clk_column_2/Y``, late               201.7       212.3       10.6
+``u_tile_6/clk``, late                 217.7       228.5       10.8
+sign-off's reference register, early   292.8       297.4       4.6
+=====================================  ==========  ==========  ==============
+
+The flow's figure for sign-off's register is from the ``PE_REFERENCE`` run
+above. On the H-tree's nets the two extractions agree within 9 % on
+capacitance and within 1 % on resistance, but spread them differently. The
+net of ``clk_trunk_0`` has 14.4 against 15.6 fF and 1811 against 1817 ohm, in
+39 resistors against 8. The via resistances of the layout's database are
+sign-off's from V1 to V8, and the layout tool's extraction wrote the same file
+with and without sign-off's options for merging resistors, the coupling
+threshold and the context. These three checks were one-off sessions and
+readings of the two files, not kept as make targets.
+
+The report aligned
+~~~~~~~~~~~~~~~~~~
+
+The flow's report (its script only, no layout stage reads it) now
+
+* sets on-chip variation and common-path pessimism removal, as sign-off does,
+  where it relied on the layout tool's defaults,
+* reads the wires a second time behind the constraints, in sign-off's order,
+* prints the reference register, its early and late arrival, and the early
+  arrivals of all flops within 0.05 ps of the mean clock midpoint, any of
+  which a small change can make the pick,
+* reads, with ``PE_PARASITICS`` set to a sign-off run folder, that run's
+  parasitics of the corner in place of the flow's own, and counts, with
+  ``PE_REFERENCE``, the port budgets from the register that the run's timing
+  check counted from, as its effective constraints name it. Both stop the
+  report unless the run timed the same layout.
+
+The first three moved no figure on the respin. The table gives, in ps, the
+earliest hold slack at FF on ``u_tile_6/pe_rd_offset[9]`` and the least setup
+slack at SS on ``u_tile_2/pe_rd_offset[5]`` (sign-off's worst PE pins) in
+``func``.
+
+===============================================  ===========  ===========  =========  =========
+run                                              reference    wires        FF hold    SS setup
+===============================================  ===========  ===========  =========  =========
+sign-off, release run                            sign-off's   sign-off's   +9.1       +21.9
+``make respin-pe-report``, before                flow's       flow's       +15.4      +15.3
+``make respin-pe-report``, after                 flow's       flow's       +15.4      +15.3
+after, with ``PE_REFERENCE``                     sign-off's   flow's       +15.5      +15.2
+after, with ``PE_PARASITICS``                    flow's       sign-off's   +10.7      +25.2
+after, with both                                 sign-off's   sign-off's   +9.1       +21.8
+===============================================  ===========  ===========  =========  =========
+
+The variables were set to the release run's folder
+(``PE_REFERENCE=build/signoff/release_operand_buffet_respin`` and the same for
+``PE_PARASITICS``).
+
+With both set the report gives sign-off's hold to 0.01 ps and its setup to
+0.1 ps, and each tile's worst PE hold at FF (9.1 to 12.0 ps over the eight
+tiles) lies within 0.1 ps of sign-off's. In ``shift`` the hold figures are
+the same, and setup at SS keeps more than 6.5 ns.
+
+What stays different
+~~~~~~~~~~~~~~~~~~~~
+
+* **The extraction.** By its own settings the report cannot reach sign-off's
+  wires. On this layout they cost 6.4 ps of PE hold at FF and give 6.6 ps
+  more setup at SS than the flow reads, so the flow sees the window shifted,
+  not narrower. Sign-off's parasitics exist only for a layout that sign-off
+  has timed, so an ECO layout is read on the flow's wires until then. Its PE
+  hold at FF is best taken about 6 ps below the flow's figure.
+* **The pick of the reference register.** The pick is a draw among flops
+  whose midpoints lie within hundredths of a ps. Their early arrivals span
+  292.2 to 294.3 ps at FF on the flow's wires and 297.1 to 299.2 ps on
+  sign-off's. The constraints' helper in the layout tool also counts the
+  eight SRAM macros' clock pins among the sinks, where sign-off leaves them
+  out (11,624 sinks against 11,616 in a one-off session), which moves the
+  mean and with it the pick. On the flow's wires this costs 0.1 ps here, on
+  sign-off's 1.6 ps (the ``PE_PARASITICS`` run picks
+  ``u_mask_store.u_send_port.line_select[1][27]``, early at 299.0 ps). After
+  any change of the ``clk`` sinks it may cost up to the 2.1 ps of the
+  spread, either way, which the report now prints.
+* **SS setup with both set.** 0.1 ps below sign-off, not traced further.
