@@ -761,6 +761,104 @@ Shares of the drop
   power, against its share of 2.4%. The project's own sum (``scripts/ir_sum.py``)
   scales both levels by 1.25 and adds them against 3% a rail.
 
+Shapes inside the outline
+-------------------------
+
+Release 1.3 keeps every shape of both levels' wiring inside the outline that
+the level's abstract states. It is a metal-only ECO on release 1.2's routed
+tile and respin top (``flow/edge_eco.tcl``, run by ``make edge-flow``).
+
+Cause
+~~~~~
+
+Both levels' rows start on the die edge: the tile's rows fill its die from
+south to north, and the top's first row lies on its south edge. The grid
+generator centres the followpin rails on the row boundaries, so each edge
+rail lies half its width (9 nm) past the die, with the V1 array that joins
+its M1 and M2 rails. Where an M5 strap crosses an edge rail, the generator
+puts a stack of VIA23, VIA34 and VIA45 with an M3 fill patch, whose pads
+reach 17 nm (M3), 12 nm (M4) and 23 nm (M5) past the edge, and it extends
+the strap over the pad. At the top, the M9 straps and the M9 supply pins also
+start 9 nm below the die. The pdn step draws all of them: the tile's
+``pdn.def``, ``route.def`` and ``final.def`` hold the same 62 special shapes
+on its edges. Pin access, routing and repair add none.
+
+The abstract clips its obstructions to the outline, so the top's router never
+saw the tile's pads. On release 1.2's layouts the outline check finds:
+
+=========  =====  =========================================================
+level      edge   own pieces beyond the outline (net)
+=========  =====  =========================================================
+tile       south  VSS: M1 rail in 3 pieces between the taps, M2 rail, 1944
+                  V1 cuts, 8 stacks (V2, M3, V3, M4, V4, M5)
+tile       north  VDD: the same with 6 stacks
+top        south  VSS: M2 rail, 9721 V1 cuts, 32 stacks; VDD and VSS: 70
+                  M9 straps and 70 M9 pin shapes
+=========  =====  =========================================================
+
+The one top wire within 20 nm of any of these shapes, on M1 to M5 and V1 to
+V4 in all eight tiles, is ``net62383``'s M3 end below ``u_tile_2``. No top
+shape overlaps one. Releases 1.0 and 1.1 have the same corner by
+``u_tile_0``.
+
+The kit's cells draw their M1 rails and their V0 rail contacts 9 nm across
+the cell boundary as well. These are the tile's eight tap cells in its edge
+rows and the top's whole south row. A metal-only change cannot move them, so
+the outline check lists them apart, as waived with that reason, and fails on
+any wiring of the level's own that lies past the outline beyond them. The top's
+own M1 rail lies within its cells' rails.
+
+The change
+~~~~~~~~~~
+
+Each stack moves 27 nm inward, the M5 pad's 23 nm and 4 nm to spare, with
+its M3 fill patch. An own V1 pair (two 18 nm cuts at 18 nm, as in the grid's
+arrays) joins it to the M1 rail through an M1 pad of 90 x 45 nm and an M2 pad
+of 100 x 36 nm. The M1 pad stands over tap or filler cells only, which have no
+M1 of their own there, and the stage stops if it would not. The edge M2 rails
+and their V1 arrays go, since nothing else uses them. The tile's M1 edge rails
+move inside (0 to 18 nm from the edge), which the rows allow because only tap
+cells stand in them. The top's M1 rail stays, because it is its cells' own.
+Straps and supply pins are clipped to the die. Signal wires that come within
+50 nm of a new shape are routed again.
+
+==============================  ====================  ====================
+item                            tile                  top
+==============================  ====================  ====================
+stacks moved inside             14                    32
+M2 edge rails and V1 arrays     2 and 2, removed      1 and 1, removed
+M1 edge rails                   2, moved inside       1, kept
+M5 strap ends clipped           14                    32
+M9 straps and pins clipped      none                  70 and 70
+supply pin shapes               4 M2 removed, 4 M1    1 M2 removed, 1 M1
+                                moved inside          clipped
+signal nets routed again        2                     0
+cells added, moved, removed     0                     0
+==============================  ====================  ====================
+
+The tile's two signal nets (``fill_data[128]`` and ``pe_rd_offset[10]``) come
+out of the router on the same wires. Cells, placement, base layers, outline,
+clock tree, signal pins and pin order are kept at both levels, as are V5 and
+M6 of the tile and V5 to V8 and M6 to M8 of the top. The supply pins change
+because the edge rails carry pin shapes at their ends. The top takes the new
+tile's GDS, abstract and timing views. The sign-off configurations
+(``signoff/buffet_tile_edge.toml`` and ``signoff/operand_buffet_edge.toml``)
+freeze the rest against release 1.2 and bound ``nets_rerouted`` at 6 and 4
+(the two supply nets, the tile's two signal nets, and two to spare) and the
+added, moved and removed cells at 0.
+
+Later layouts
+~~~~~~~~~~~~~
+
+The cause lies in the floorplan, so a later layout keeps its rows one row
+(0.27 um) off the north and south die edges with ``settings(edge_row_inset)``
+(rows, 0 when unset) in the floorplan step of both levels. The edge rails
+and the cells' rails then lie inside the outline, and the metal-only stage is
+not needed. Releases 1.0 to 1.2 do not set it, so their layouts build as
+before. A trial of the tile's floorplan and pdn steps with the setting at 1
+(not kept) put its rows from 0.27 to 104.76 um and left no supply shape past
+the die. No layout has been placed or routed with it.
+
 Timing budgets
 --------------
 

@@ -32,7 +32,15 @@ set rows [expr {int(round($settings(aspect) * $width / $row_height))}]
 set height [expr {$rows * $row_height}]
 puts "tile outline: $width x $height um, cell area [format %.1f $cell_area] um2, utilization [format %.3f [expr {$cell_area / ($width * $height)}]]"
 
-initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+# A later layout keeps its rows off the north and south edges, as the rails on an edge row lie
+# half past the die
+if {[info exists settings(edge_row_inset)] && $settings(edge_row_inset) > 0} {
+    set inset [expr {$settings(edge_row_inset) * $row_height}]
+    initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+        -core_area [list 0 $inset $width [expr {$height - $inset}]]
+} else {
+    initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+}
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
 

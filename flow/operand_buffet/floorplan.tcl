@@ -38,8 +38,16 @@ puts "die $side x $side um, tile $tile_width x $tile_height um, channel [format 
 
 set rows [expr {int($side / $row_height)}]
 set sites [expr {int($side / $site_width)}]
-initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $side $side] \
-    -core_area [list 0 0 [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+# A later layout keeps its rows off the north and south edges, as the rails on an edge row lie
+# half past the die
+if {[info exists settings(edge_row_inset)] && $settings(edge_row_inset) > 0} {
+    set inset [expr {$settings(edge_row_inset) * $row_height}]
+    initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $side $side] \
+        -core_area [list 0 $inset [expr {$sites * $site_width}] [expr {($rows - $settings(edge_row_inset)) * $row_height}]]
+} else {
+    initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $side $side] \
+        -core_area [list 0 0 [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+}
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
 
