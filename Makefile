@@ -37,9 +37,10 @@ early: flow
 	signoff run signoff/operand_buffet.toml --early build/flow/operand_buffet/place.def --out build/signoff/early_operand_buffet
 
 # SIGN-OFF
-# Rebuilds the tile and the respin top to GDS and the hand-off views, then runs the sign-off
-# command on both and the project's own checks. Its failures are the next work.
-signoff: respin-handoff
+# Rebuilds release 1.3's tile and top to GDS and the hand-off views, from the tile and the respin
+# top of release 1.2, then runs the sign-off command on both and the project's own checks. Its
+# failures are the next work.
+signoff: edge-handoff
 	scripts/signoff_all.sh
 
 # DRC SAMPLES

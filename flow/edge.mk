@@ -44,7 +44,7 @@ $(EDGE_TILE_VIEWS) &: $(EDGE_TILE_FLOW)/final.odb flow/views.tcl constraints/buf
 $(call shift_views,buffet_tile,$(EDGE_TILE_FLOW),$(EDGE_TILE))
 
 # TOP
-$(EDGE_BLOCKS)/buffet_tile/views/buffet_tile.lef: $(EDGE_TILE_VIEWS) $(EDGE_TILE_SHIFT_VIEWS)
+$(EDGE_BLOCKS)/buffet_tile/views/buffet_tile.lef: $(EDGE_TILE_VIEWS)
 	@mkdir -p $(EDGE_BLOCKS)
 	@ln -sfn $(abspath $(EDGE_TILE_FLOW)) $(EDGE_BLOCKS)/buffet_tile
 	@test -s $@
@@ -63,6 +63,7 @@ $(EDGE_TOP_VIEWS) &: $(EDGE_TOP_FLOW)/final.odb flow/views.tcl constraints/opera
 	$(foreach tag,$(VIEW_CORNERS),$(call flow_env,$(EDGE_TOP),$(EDGE_TOP_FLOW)/final.odb,$(view_corner_$(tag))) \
 		FLOW_ROOT=$(EDGE_BLOCKS) $(call layout,flow/views.tcl,$(EDGE_TOP_FLOW)/views_$(tag).log) &&) true
 $(call shift_views,operand_buffet,$(EDGE_TOP_FLOW),$(EDGE_TOP),,$(EDGE_BLOCKS))
+$(EDGE_TOP_SHIFT_VIEWS): $(EDGE_TILE_SHIFT_VIEWS)
 
 # GDS AND PICTURES
 $(eval $(call flow_gds_rules,$(EDGE_TILE)))
@@ -70,7 +71,9 @@ $(eval $(call flow_gds_rules,$(EDGE_TOP)))
 $(eval $(call flow_picture_rules,$(EDGE_TILE),final))
 $(eval $(call flow_picture_rules,$(EDGE_TOP),final))
 
-.PHONY: edge-flow edge-tile edge-handoff
+.PHONY: edge-flow edge-tile edge-layout edge-handoff
+# Both GDS files and the abstracts, which the outline check reads
+edge-layout: $(EDGE_TILE_FLOW)/final.gds $(EDGE_TOP_FLOW)/final.gds $(EDGE_TILE_VIEWS) $(EDGE_TOP_VIEWS)
 edge-tile: $(EDGE_TILE_FLOW)/final.gds $(EDGE_TILE_VIEWS) $(EDGE_TILE_SHIFT_VIEWS)
 edge-flow: edge-tile $(EDGE_TOP_FLOW)/final.gds $(EDGE_TOP_VIEWS) $(EDGE_TOP_SHIFT_VIEWS) \
 	$(EDGE_TILE_FLOW)/final.png $(EDGE_TOP_FLOW)/final.png

@@ -38,6 +38,8 @@ RESPIN_VIEWS := $(RESPIN_FLOW)/views/operand_buffet.lef $(foreach tag,$(VIEW_COR
 $(RESPIN_VIEWS) &: $(RESPIN_FLOW)/final.odb flow/views.tcl constraints/operand_buffet_func.sdc
 	$(foreach tag,$(VIEW_CORNERS),$(call flow_env,$(RESPIN),$(RESPIN_FLOW)/final.odb,$(view_corner_$(tag))) \
 		$(call layout,flow/views.tcl,$(RESPIN_FLOW)/views_$(tag).log) &&) true
+.PHONY: respin-views
+respin-views: $(RESPIN_VIEWS)
 RESPIN_SHIFT_VIEWS := $(call shift_view_files,operand_buffet,$(RESPIN_FLOW))
 $(call shift_views,operand_buffet,$(RESPIN_FLOW),$(RESPIN))
 

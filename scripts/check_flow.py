@@ -28,15 +28,18 @@ def main():
     parser = argparse.ArgumentParser(description="The flow's final results against signoff/pending")
     parser.add_argument("--root", default="build/flow")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--level", action="append", metavar="NAME[:LOG]",
+                        help="a layout folder and the log of its last stage (final.log unless given)")
     args = parser.parse_args()
+    levels = [entry.partition(":") for entry in args.level] if args.level else [(level, "", "") for level in LEVELS]
 
     rows = pending_rows(args.pending) if pathlib.Path(args.pending).exists() else {}
     used = set()
     failures = 0
-    for level in LEVELS:
+    for level, _, log_name in levels:
         build = pathlib.Path(args.root) / level
         try:
-            log = (build / "final.log").read_text()
+            log = (build / (log_name or "final.log")).read_text()
             report = (build / "reports" / "final.rpt").read_text()
             drc, = figure(log, r"check_drc: (\d+) violations", "check_drc count")
             antennas, = figure(log, r"antenna violations: (\d+)", "antenna count")

@@ -51,31 +51,40 @@ small_checks() {
   step small design-bench-eco signoff run signoff/operand_buffet_eco.toml --only lock,design,bench -j 2 --out build/signoff/ci_eco
 }
 
+# The hand-off set's layouts: the tile, release 1.2's respin top and release 1.3's edge stages.
+# Sign-off's early runs start as soon as their placed layout is there.
+early() {
+  while [ ! -e "$(dirname "$2")/cts.stamp" ] && [ ! -e "$log_dir/layout.stopped" ]; do sleep 10; done
+  step "early_$1" "early-$1" signoff run "$3" --early "$2" -j 2 --out "build/signoff/ci_early_$1"
+}
+
 layout() {
-  step layout flow make flow
-  step layout flow-results python3 scripts/check_flow.py
-  step layout floorplan-check make flow-check
-  step layout scan-shift make scan-shift
+  step layout flow-tile make flow-buffet_tile-final flow-views
+  step layout respin-flow make respin-flow respin-views
+  step layout edge-layout make edge-layout
+  step layout flow-results python3 scripts/check_flow.py --level buffet_tile --level operand_buffet_respin \
+    --level buffet_tile_edge:edge_eco.log --level operand_buffet_edge:edge_eco.log
+  step layout outline-check make outline-check
+  step layout outline-check-release-1-2 make outline-check-release-1-2
+  step layout floorplan-check make respin-floorplan-check
+  step layout scan-shift make edge-scan-shift-tile edge-scan-shift
   step layout scan-shift-demo make scan-shift-demo
   step layout equiv make equiv
-  step layout eco-flow make eco-flow
-  step layout eco-equiv make eco-equiv
-  step layout respin-flow make respin-flow
   step layout respin-equiv make respin-equiv
-  step layout respin-gates make respin-gates
-  step layout early-tile signoff run signoff/buffet_tile.toml --early build/flow/buffet_tile/place.def -j 2 --out build/signoff/ci_early_tile
-  step layout early-top signoff run signoff/operand_buffet.toml --early build/flow/operand_buffet/place.def -j 2 --out build/signoff/ci_early_top
+  step layout edge-gates make edge-gates
 }
 
 top_function &
 tile_function &
 small_checks &
 layout &
+early tile build/flow/buffet_tile/place.def signoff/buffet_tile.toml &
+early top build/flow/operand_buffet_respin/place.def signoff/operand_buffet_edge.toml &
 wait
 
 passed=0
 failed=0
-for group in small top tile layout; do
+for group in small top tile layout early_tile early_top; do
   if [ ! -s "$log_dir/$group.results" ]; then
     echo "FAIL group $group left no results"
     failed=$((failed + 1))

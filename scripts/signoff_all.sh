@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of the tile and the respin top, then the project's own checks. Every
+# Sign-off of release 1.3's tile and top, then the project's own checks. Every
 # step runs, and the last line counts the passed and failed ones.
 set -u
 cd "$(dirname "$0")/.."
@@ -30,33 +30,36 @@ step() {
 }
 
 # SIGN-OFF COMMAND
-# SIGNOFF_RECORD=1 writes both levels' figures to runs/signoff.csv
+# Release 1.3's tile and top. SIGNOFF_RECORD=1 writes both levels' figures to runs/signoff.csv
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then record=(--record); fi
 # The tile first, since the top's levels check reads its run
-step signoff-tile signoff run signoff/buffet_tile.toml -j 8 "${record[@]}"
-step signoff-top signoff run signoff/operand_buffet_respin.toml -j 8 "${record[@]}"
+step signoff-tile signoff run signoff/buffet_tile_edge.toml -j 8 "${record[@]}"
+step signoff-top signoff run signoff/operand_buffet_edge.toml -j 8 "${record[@]}"
 
 # Every configuration's row is in the record
 if [ ${#record[@]} -gt 0 ]; then
-  step record-rows python3 scripts/record_rows.py buffet_tile operand_buffet_respin
+  step record-rows python3 scripts/record_rows.py buffet_tile_edge operand_buffet_edge
 fi
 
 # OWN CHECKS
-step scan-shift-tile make scan-shift-buffet_tile
+step outline-check make outline-check
+step outline-check-release-1-2 make outline-check-release-1-2
+step scan-shift-tile make edge-scan-shift-tile
 step reset-xcheck make eco-reset-xcheck
 step eco-bench make eco-bench
 step eco-bench-sync make eco-bench-sync
-step respin-floorplan-check make respin-floorplan-check
-step respin-floorplan-demo make respin-floorplan-demo
-step respin-flat-timing make respin-flat-timing
-step respin-check-targets make respin-check-targets
-step respin-ir-sum make respin-ir-sum
-step respin-scan-shift make respin-scan-shift
-step respin-reset-xcheck-gates make respin-reset-xcheck-gates
-step respin-read-views make respin-read-views
-step respin-equiv make respin-equiv
-step respin-gates make respin-gates
+step floorplan-check make respin-floorplan-check
+step floorplan-demo make respin-floorplan-demo
+step flat-timing make edge-flat-timing
+step clock-branches make edge-clock-branches
+step check-targets make edge-check-targets
+step ir-sum make edge-ir-sum
+step scan-shift make edge-scan-shift
+step reset-xcheck-gates make edge-reset-xcheck-gates
+step read-views make edge-read-views
+step equiv make edge-equiv
+step gates make edge-gates
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
