@@ -14,7 +14,7 @@ report_stage edge_start
 # The grid's followpin rails on the rows at the die edge are centred on the edge, so their V1
 # arrays, the M2 rail, and the via stacks up to the M5 straps stand up to 23 nm past the outline,
 # which the abstract does not show. Those stacks move inward by the inset, and an own V1 pair
-# with M1 and M2 pads ties each one to the M1 rail. The M1 rail moves inside where no cell rail
+# with an M1 pad ties each one to the M1 rail. The M1 rail moves inside where no cell rail
 # lies beside it (settings(edge_m1_rail) inside); where a full row of cells lines the edge, its
 # rail is the cells' own, which the kit draws across the row boundary, and it stays.
 proc edge_of {box} {
@@ -43,7 +43,7 @@ proc layer {name} {
 }
 
 # EDGE VIA
-# Two V1 cuts at the spacing of the grid's own rails, with the kit's enclosures
+# Two V1 cuts at the spacing of the grid's own arrays, in M2 as wide as VIA23's
 set edge_via [$block findVia EDGE_V1]
 if {$edge_via eq "NULL" || $edge_via eq ""} {
     set edge_via [odb::dbVia_create $block EDGE_V1]
@@ -86,6 +86,9 @@ foreach net_name {VDD VSS} {
             }
             set layer_name [[$sbox getTechLayer] getName]
             set type [$sbox getWireShapeType]
+            if {$edge ni {south north} && $type ne "STRIPE"} {
+                error "edge ECO: $net_name $layer_name $type past the $edge edge"
+            }
             set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
             puts $log "$net_name $edge $layer_name $type $box"
             switch -- "$layer_name $type" {
@@ -137,9 +140,11 @@ foreach inst [$block getInsts] {
         lappend edge_cells [list [$box xMin] [$box xMax] [$box yMin] [[$inst getMaster] getName] [$inst getName]]
     }
 }
+set row_span [[lindex [$block getRows] 0] getBBox]
+set row_dbu [expr {[$row_span yMax] - [$row_span yMin]}]
 proc check_pad_place {edge x0 x1} {
-    global edge_cells die settings
-    set y [expr {$edge eq "south" ? [$die yMin] : [$die yMax] - round(0.27 * 1000)}]
+    global edge_cells die settings row_dbu
+    set y [expr {$edge eq "south" ? [$die yMin] : [$die yMax] - $row_dbu}]
     foreach cell $edge_cells {
         lassign $cell left right bottom master name
         if {$bottom != $y || $right <= $x0 || $left >= $x1} continue
@@ -152,8 +157,8 @@ proc check_pad_place {edge x0 x1} {
 }
 
 # NEW STACKS
-# Each stack again, the inset inward, with its fill, an M2 pad for the two cuts and an M1 pad down
-# to the rail
+# Each stack again, the inset inward, with its fill and an M1 pad down to the rail. The V1 pair's
+# M2 is that of VIA23, 18 nm across, since the kit wants a V1 cut exactly as wide as its M2 line.
 set placed [dict create]
 foreach stack $stacks {
     lassign $stack net_name swire edge x y via
@@ -176,9 +181,6 @@ foreach stack $stacks {
     check_pad_place $edge [expr {$x - 45 - 18}] [expr {$x + 45 + 18}]
     odb::dbSBox_create $swire [layer M1] [expr {$x - 45}] $y0 [expr {$x + 45}] $y1 STRIPE
     lappend added [list M1 [expr {$x - 45}] $y0 [expr {$x + 45}] $y1]
-    lassign [lsort -integer [list [expr {$y_new - 18}] [expr {$y_new + 18}]]] y0 y1
-    odb::dbSBox_create $swire [layer M2] [expr {$x - 50}] $y0 [expr {$x + 50}] $y1 STRIPE
-    lappend added [list M2 [expr {$x - 50}] $y0 [expr {$x + 50}] $y1]
     count "stacks placed inside"
 }
 foreach fill $fills {

@@ -32,8 +32,12 @@ figure = "cells_moved"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 2
 
 # MODES
 [[mode]]
