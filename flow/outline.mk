@@ -3,7 +3,7 @@
 # Python module, which plain python3 does not have.
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 OUTLINE_ROOT := build/outline
-OUTLINE_TILE_LAYERS := M1,M2,M3,M4,M5,M6,V1,V2,V3,V4,V5
+OUTLINE_TILE_LAYERS := V0,M1,M2,M3,M4,M5,M6,V1,V2,V3,V4,V5
 OUTLINE_TOP_LAYERS := V0,M1,M2,M3,M4,M5,M6,M7,M8,M9,V1,V2,V3,V4,V5,V6,V7,V8
 
 # $(call outline_inputs,FOLDER,CELL), $(call outline_check,FOLDER,CELL,LAYERS)

@@ -12,10 +12,15 @@ LAYERS = {
     "V0": 18, "M1": 19, "V1": 21, "M2": 20, "V2": 25, "M3": 30, "V3": 35, "M4": 40, "V4": 45,
     "M5": 50, "V5": 55, "M6": 60, "V6": 65, "M7": 70, "V7": 75, "M8": 80, "V8": 85, "M9": 90,
 }
-DATATYPES = (0, 251)
 KIT_CELL = re.compile(r".+_ASAP7_75t_.+")
 VIA_CELL = "VIA_"
 WAIVER = "the kit's cell layouts draw their rails across the cell boundary; rows on the die edge"
+COVERED = "the kit's rails cover them"
+
+# The kit's cells draw their M1 rails and V0 cuts half a rail width, 9 nm, across the cell
+# boundary and nothing else; a kit piece on another layer or reaching further is misplaced.
+WAIVED_LAYERS = ("M1", "V0")
+WAIVED_DEPTH_UM = 0.009
 NAME_PROPERTY = 1
 EXAMPLES = 3
 DIE_AREA = 235
@@ -67,8 +72,9 @@ def read_gds(path, layers):
     if not os.access(path, os.R_OK):
         raise CannotJudge(f"GDS {path} missing or unreadable")
     layer_map = db.LayerMap()
-    for number, (name, datatype) in enumerate((name, datatype) for name in layers for datatype in DATATYPES):
-        layer_map.map(db.LayerInfo(LAYERS[name], datatype), number)
+    for name in layers:
+        # Every datatype of the layer, each kept on its own
+        layer_map.mmap(f"{LAYERS[name]}/* : */*")
     options = db.LoadLayoutOptions()
     options.layer_map = layer_map
     options.create_other_layers = False
@@ -170,24 +176,29 @@ def edge_strips(outline, bbox):
 
 
 def layer_indexes(layout, name):
-    indexes = []
-    for datatype in DATATYPES:
-        index = layout.find_layer(LAYERS[name], datatype)
-        if index is not None:
-            indexes.append(index)
-    return indexes
+    return [index for index in layout.layer_indexes() if layout.get_info(index).layer == LAYERS[name]]
+
+
+def datatypes(layout, name):
+    return sorted(layout.get_info(index).datatype for index in layer_indexes(layout, name))
+
+
+def depth(box, outline):
+    return max(outline.bottom - box.bottom, box.top - outline.top, outline.left - box.left,
+               box.right - outline.right, 0)
 
 
 # SHAPES BEYOND THE OUTLINE
 
 class Source:
-    def __init__(self, kind, cell_name, trans, instance=None, polygon=None, layer=None):
+    def __init__(self, kind, cell_name, trans, instance=None, polygon=None, layer=None, datatype=None):
         self.kind = kind
         self.cell_name = cell_name
         self.trans = trans
         self.instance = instance
         self.polygon = polygon
         self.layer = layer
+        self.datatype = datatype
 
 
 def classify(cell_name):
@@ -198,8 +209,9 @@ def classify(cell_name):
     return "macro"
 
 
-def collect(layout, cell, layers, strips, step):
+def collect(layout, cell, layers, strips, outline, step):
     found = defaultdict(lambda: Grid(step))
+    limit = int(round(WAIVED_DEPTH_UM / layout.dbu))
     sources = {}
     counts = Counter()
     for name in layers:
@@ -224,13 +236,21 @@ def collect(layout, cell, layers, strips, step):
                         if key not in sources:
                             sources[key] = Source(classify(child.name), child.name, trans, instance=placed.inst())
                     else:
-                        key = ("shape", name, str(polygon))
+                        datatype = layout.get_info(index).datatype
+                        key = ("shape", name, datatype, str(polygon))
                         if key not in sources:
-                            sources[key] = Source("own", cell.name, None, polygon=polygon, layer=name)
+                            sources[key] = Source("own", cell.name, None, polygon=polygon, layer=name,
+                                                  datatype=datatype)
                     source = sources[key]
                     piece = db.Region(polygon) & clip
                     if not piece.is_empty():
-                        group = "kit" if source.kind == "kit" else "own"
+                        # Judged shape by shape, so that one misplaced cell is not hidden among its row
+                        if source.kind != "kit":
+                            group = "own"
+                        elif name in WAIVED_LAYERS and depth(piece.bbox(), outline) <= limit:
+                            group = "kit"
+                        else:
+                            group = "kit, not waived"
                         found[(name, edge, group)].add(piece.bbox(), (piece, source))
                     shapes.next()
     return found, counts
@@ -254,7 +274,7 @@ class Owners:
         for index in def_layout.layer_indexes():
             info = def_layout.get_info(index)
             name = next((name for name, number in LAYERS.items() if number == info.layer), None)
-            if name is None or info.datatype not in DATATYPES:
+            if name is None:
                 continue
             for box in near:
                 for shape in self.def_top.shapes(index).each_touching(box.transformed(scale.inverted())):
@@ -310,7 +330,8 @@ class Owners:
 
     def find_source_owners(self, source):
         if source.kind == "own":
-            return [(net, "wire") for net in sorted(self.nets_over(source.layer, db.Region(source.polygon)))]
+            drawn = "wire" if source.datatype == 0 else f"wire on datatype {source.datatype}"
+            return [(net, drawn) for net in sorted(self.nets_over(source.layer, db.Region(source.polygon)))]
         if source.kind == "via":
             nets = set()
             for name, region in self.footprint(source.cell_name).items():
@@ -324,7 +345,11 @@ class Owners:
         for contribution, source in contributions.touching(piece.bbox()):
             if contribution.interacting(piece).is_empty():
                 continue
-            found = self.of_source(source) or [("owner unknown", "wire" if source.kind == "own" else source.cell_name)]
+            if source.kind == "own":
+                unknown = "wire" if source.datatype == 0 else f"wire on datatype {source.datatype}"
+            else:
+                unknown = source.cell_name
+            found = self.of_source(source) or [("owner unknown", unknown)]
             for net, drawn in found:
                 group = nets[net] if net is not None else macros
                 if drawn not in group:
@@ -387,8 +412,10 @@ def judge(args, lines):
     dbu = layout.dbu
     outline = outline_um.to_itype(dbu)
     lines.append(f"outline check {args.cell}: shapes on {' '.join(layers)} must lie inside {box_text(outline, dbu)} um "
-                 f"(LEF {stated}); pieces beyond it drawn inside kit cells (*_ASAP7_75t_*) are waived, pieces of "
-                 f"the level's own wiring, vias and macros beyond what those cover fail")
+                 f"(LEF {stated}); pieces beyond it drawn inside kit cells (*_ASAP7_75t_*) on "
+                 f"{' and '.join(WAIVED_LAYERS)} at most {WAIVED_DEPTH_UM:g} um past it are waived, other kit "
+                 f"pieces fail; pieces of the level's own wiring, vias and macros beyond what the waived pieces "
+                 f"cover fail, those under them are listed")
     die_layer = def_layout.find_layer(DIE_AREA, 0)
     if die_layer is not None:
         die = def_layout.top_cell().bbox_per_layer(die_layer).to_dtype(def_layout.dbu).to_itype(dbu)
@@ -399,49 +426,80 @@ def judge(args, lines):
     if cell.bbox().empty():
         raise CannotJudge(f"GDS {args.gds}: cell {args.cell} has no shapes on {' '.join(layers)}")
     strips = edge_strips(outline, cell.bbox())
-    found, counts = collect(layout, cell, layers, strips, step)
+    found, counts = collect(layout, cell, layers, strips, outline, step)
     owners = Owners(layout, def_layout, strips, step)
 
     summaries = []
-    own_total = 0
-    waived = Counter()
+    own_total = kit_total = 0
+    waived, covered = Counter(), Counter()
     for name in layers:
-        own_edges, kit_edges = Counter(), Counter()
+        own_edges, kit_edges, waived_edges, covered_edges = Counter(), Counter(), Counter(), Counter()
         for edge in strips:
+            # Waived kit pieces
             kit_contributions = found[(name, edge, "kit")]
             kit = db.Region()
             for piece, _ in kit_contributions.items:
                 kit.insert(piece)
             kit.merge()
             for piece in sorted(kit.each(), key=place):
-                kit_edges[edge] += 1
+                waived_edges[edge] += 1
                 lines.append(f"  waived {name} {edge} {box_text(piece.bbox(), dbu)} "
                              f"{owners.of_kit_piece(db.Region(piece), kit_contributions)}")
+
+            # Kit pieces not waived
+            failed_contributions = found[(name, edge, "kit, not waived")]
+            failed = db.Region()
+            for piece, _ in failed_contributions.items:
+                failed.insert(piece)
+            failed.merge()
+            for piece in sorted(failed.each(), key=place):
+                kit_edges[edge] += 1
+                why = f"{depth(piece.bbox(), outline) * dbu:.3f} um past the outline"
+                if name not in WAIVED_LAYERS:
+                    why += f", layer {name} not waived"
+                lines.append(f"  kit, not waived {name} {edge} {box_text(piece.bbox(), dbu)} "
+                             f"{owners.of_kit_piece(db.Region(piece), failed_contributions)}: {why}")
+
+            # Own pieces, under the waived ones and beyond them
             own_contributions = found[(name, edge, "own")]
             own = db.Region()
             for piece, _ in own_contributions.items:
                 own.insert(piece)
-            own = (own - kit).merged()
-            for piece in sorted(own.each(), key=place):
+            own.merge()
+            for piece in sorted((own & kit).merged().each(), key=place):
+                covered_edges[edge] += 1
+                lines.append(f"  own under the kit's rails {name} {edge} {box_text(piece.bbox(), dbu)} "
+                             f"{owners.of_piece(db.Region(piece), own_contributions)}")
+            for piece in sorted((own - kit).merged().each(), key=place):
                 own_edges[edge] += 1
                 lines.append(f"  own {name} {edge} {box_text(piece.bbox(), dbu)} "
                              f"{owners.of_piece(db.Region(piece), own_contributions)}")
         own_count, kit_count = sum(own_edges.values()), sum(kit_edges.values())
         own_total += own_count
-        waived[name] = kit_count
-        if layer_indexes(layout, name):
-            shapes = f"{counts[name]} shapes at the edges"
+        kit_total += kit_count
+        waived[name] = sum(waived_edges.values())
+        covered[name] = sum(covered_edges.values())
+        found_datatypes = datatypes(layout, name)
+        if found_datatypes:
+            shapes = (f"{counts[name]} shapes at the edges; datatype{'s' if len(found_datatypes) > 1 else ''} "
+                      f"{', '.join(str(datatype) for datatype in found_datatypes)} read")
         else:
             shapes = "0 shapes, layer not in the GDS"
-        summaries.append(f"{'FAIL' if own_count else 'PASS'} {args.cell} {name}: {own_count} own pieces beyond "
-                         f"the outline{by_edge(own_edges, strips)}; {kit_count} kit pieces waived"
-                         f"{by_edge(kit_edges, strips)}; {shapes}")
+        summaries.append(f"{'FAIL' if own_count or kit_count else 'PASS'} {args.cell} {name}: {own_count} own pieces "
+                         f"beyond the outline{by_edge(own_edges, strips)}; {kit_count} kit pieces not waived"
+                         f"{by_edge(kit_edges, strips)}; {waived[name]} kit pieces waived"
+                         f"{by_edge(waived_edges, strips)}; {covered[name]} own pieces under the kit's rails"
+                         f"{by_edge(covered_edges, strips)}; {shapes}")
     lines.extend(summaries)
-    by_layer = ", ".join(f"{name} {count}" for name, count in waived.items() if count)
+    waived_layers = ", ".join(f"{name} {count}" for name, count in waived.items() if count)
+    covered_layers = ", ".join(f"{name} {count}" for name, count in covered.items() if count)
     lines.append(f"WAIVED {args.cell}: {sum(waived.values())} kit cell pieces beyond the outline"
-                 f"{f' ({by_layer})' if by_layer else ''}: {WAIVER}")
-    if own_total:
-        lines.append(f"OUTLINE FAIL {args.cell}: {own_total} own pieces beyond the outline")
+                 f"{f' ({waived_layers})' if waived_layers else ''}, on {' and '.join(WAIVED_LAYERS)} at most "
+                 f"{WAIVED_DEPTH_UM:g} um past it: {WAIVER}; {sum(covered.values())} own pieces under them"
+                 f"{f' ({covered_layers})' if covered_layers else ''}, listed, not failing: {COVERED}")
+    if own_total or kit_total:
+        lines.append(f"OUTLINE FAIL {args.cell}: {own_total} own pieces beyond the outline, "
+                     f"{kit_total} kit pieces not waived")
         return 1
     lines.append(f"OUTLINE PASS {args.cell}")
     return 0
