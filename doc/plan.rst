@@ -813,9 +813,11 @@ The change
 
 Each stack moves 27 nm inward, the M5 pad's 23 nm and 4 nm to spare, with
 its M3 fill patch. An own V1 pair (two 18 nm cuts at 18 nm, as in the grid's
-arrays) joins it to the M1 rail through an M1 pad of 90 x 45 nm and an M2 pad
-of 100 x 36 nm. The M1 pad stands over tap or filler cells only, which have no
-M1 of their own there, and the stage stops if it would not. The edge M2 rails
+arrays) joins it to the M1 rail through an M1 pad of 90 x 45 nm. Its M2 is
+VIA23's own, 100 x 18 nm, since the kit wants each V1 cut exactly as wide as
+its M2 line (V1.M2.AUX.2). A wider M2 pad, tried first, broke that rule at
+every cut. The M1 pad stands over tap or filler cells only, which have no M1
+of their own there, and the stage stops if it would not. The edge M2 rails
 and their V1 arrays go, since nothing else uses them. The tile's M1 edge rails
 move inside (0 to 18 nm from the edge), which the rows allow because only tap
 cells stand in them. The top's M1 rail stays, because it is its cells' own.
@@ -843,9 +845,10 @@ M6 of the tile and V5 to V8 and M6 to M8 of the top. The supply pins change
 because the edge rails carry pin shapes at their ends. The top takes the new
 tile's GDS, abstract and timing views. The sign-off configurations
 (``signoff/buffet_tile_edge.toml`` and ``signoff/operand_buffet_edge.toml``)
-freeze the rest against release 1.2 and bound ``nets_rerouted`` at 6 and 4
-(the two supply nets, the tile's two signal nets, and two to spare) and the
-added, moved and removed cells at 0.
+freeze the rest against release 1.2. Sign-off counts the tile's two signal
+nets as rerouted and the supply nets not at all, so ``nets_rerouted`` is bound
+at 4 at the tile and 2 at the top (the plan's 2 and 0, and two to spare), and
+the added, moved, removed and resized cells at 0.
 
 Later layouts
 ~~~~~~~~~~~~~
@@ -853,11 +856,14 @@ Later layouts
 The cause lies in the floorplan, so a later layout keeps its rows one row
 (0.27 um) off the north and south die edges with ``settings(edge_row_inset)``
 (rows, 0 when unset) in the floorplan step of both levels. The edge rails
-and the cells' rails then lie inside the outline, and the metal-only stage is
-not needed. Releases 1.0 to 1.2 do not set it, so their layouts build as
-before. A trial of the tile's floorplan and pdn steps with the setting at 1
-(not kept) put its rows from 0.27 to 104.76 um and left no supply shape past
-the die. No layout has been placed or routed with it.
+and the cells' rails then lie inside the outline. The tile's fence bands and
+its two blocked edge rows count from the first and last rows, not from the
+die. Releases 1.0 to 1.2 do not set it, so their layouts build as before.
+Trials of both levels' floorplan and pdn steps with the setting at 1 (level
+folders not kept) put the rows from 0.27 um up, blocked the tile's first and
+last rows, and left no supply shape or supply pin past the die, M9 included.
+No layout has been placed or routed with it, so the metal-only stage stays
+the way to fix a routed layout.
 
 Timing budgets
 --------------

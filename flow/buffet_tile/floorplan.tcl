@@ -34,10 +34,13 @@ puts "tile outline: $width x $height um, cell area [format %.1f $cell_area] um2,
 
 # A later layout keeps its rows off the north and south edges, as the rails on an edge row lie
 # half past the die
+set core_bottom 0
+set core_top $height
 if {[info exists settings(edge_row_inset)] && $settings(edge_row_inset) > 0} {
-    set inset [expr {$settings(edge_row_inset) * $row_height}]
+    set core_bottom [expr {$settings(edge_row_inset) * $row_height}]
+    set core_top [expr {$height - $core_bottom}]
     initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
-        -core_area [list 0 $inset $width [expr {$height - $inset}]]
+        -core_area [list 0 $core_bottom $width $core_top]
 } else {
     initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 }
@@ -57,8 +60,8 @@ proc band_rows {area utilization} {
 }
 set fill_rows [band_rows $fill_area $settings(fill_utilization)]
 set outer_rows [band_rows [expr {$cell_area - $child_area - $fill_area}] $settings(utilization)]
-set fence_bottom [expr {$fill_rows * $row_height}]
-set fence_top [expr {$height - $outer_rows * $row_height}]
+set fence_bottom [expr {$core_bottom + $fill_rows * $row_height}]
+set fence_top [expr {$core_top - $outer_rows * $row_height}]
 set column_sites [expr {$sites / 4}]
 for {set row 0} {$row < 4} {incr row} {
     set x0 [expr {$row * $column_sites * $site_width}]
@@ -78,7 +81,7 @@ for {set row 0} {$row < 4} {incr row} {
 
 set region [odb::dbRegion_create $block u_fill]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region 0 0 [expr {round($width * $dbu)}] [expr {round($fence_bottom * $dbu)}]
+odb::dbBox_create $region 0 [expr {round($core_bottom * $dbu)}] [expr {round($width * $dbu)}] [expr {round($fence_bottom * $dbu)}]
 set group [odb::dbGroup_create $region u_fill]
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -28,10 +28,11 @@ proc block_row {y0 y1} {
     }
     if {$x < [$die xMax]} { odb::dbBlockage_create $block $x $y0 [$die xMax] $y1 }
 }
-set die [$block getDieArea]
+set core [$block getCoreArea]
 set row_dbu [expr {round($row_height * $dbu)}]
-block_row [$die yMin] [expr {[$die yMin] + $row_dbu}]
-block_row [expr {[$die yMax] - $row_dbu}] [$die yMax]
+block_row [$core yMin] [expr {[$core yMin] + $row_dbu}]
+block_row [expr {[$core yMax] - $row_dbu}] [$core yMax]
+set die [$block getDieArea]
 
 # STRAP PLACES
 # Strap pairs are centred on the tile, so rails and straps end equally short of the edges
