@@ -23,6 +23,11 @@ equiv: $(foreach level,buffet_tile operand_buffet,$(VERIFY_FLOW)/$(level)/synth/
 	if [ $$status -eq 0 ]; then echo "equiv: PASS"; else echo "equiv: FAIL"; fi; \
 	exit $$status
 
+# The tile alone, for the hand-off set, whose tops are proved against their own RTL
+.PHONY: equiv-tile
+equiv-tile: $(VERIFY_FLOW)/buffet_tile/synth/buffet_tile.v
+	$(call prove_equal,buffet_tile,$(VERIFY_FLOW)/buffet_tile,$(VERIFY_ROOT)/equiv/buffet_tile,clk,fakeram_256x128)
+
 # FOUR-STATE RESET CHECK
 # $(call reset_xcheck_run,DIR,NAME,VERDICT_OPTIONS,SIMULATE): DIR/files.f must exist
 define reset_xcheck_run

@@ -69,8 +69,9 @@ layout() {
   step layout floorplan-check make respin-floorplan-check
   step layout scan-shift make edge-scan-shift-tile edge-scan-shift
   step layout scan-shift-demo make scan-shift-demo
-  step layout equiv make equiv
+  step layout equiv-tile make equiv-tile
   step layout respin-equiv make respin-equiv
+  step layout edge-equiv make edge-equiv
   step layout edge-gates make edge-gates
 }
 
@@ -79,7 +80,7 @@ tile_function &
 small_checks &
 layout &
 early tile build/flow/buffet_tile/place.def signoff/buffet_tile.toml &
-early top build/flow/operand_buffet_respin/place.def signoff/operand_buffet_edge.toml &
+early top build/flow/operand_buffet_respin/place.def signoff/operand_buffet_respin.toml &
 wait
 
 passed=0
