@@ -660,3 +660,121 @@ of setup and +9.1 ps of hold over the whole top, and +21.9 and +9.1 ps on the
 PE inputs (``runs/respin.rst``). C4 (SLVT clock gates), C7 (column 2) and the
 flow-side rejection of C11 are not taken; the hold end keeps 1.1 ps over the
 target.
+
+Shapes inside the outline
+-------------------------
+
+The plan for release 1.3 (plan, Shapes inside the outline), the edge stage,
+its sign-off configurations, the outline check and the later-layout setting
+were read against the requirements and against both releases' layouts. The
+reading ran the tile's first sign-off of the edge stage, a listing of which
+of its DRC windows held the new stacks, and counts from the top's DEF. The
+kit's deck on a strip along the top's south edge did not finish, so V1 and
+higher were not checked that way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Each new V1 cut sat in an M2 pad 36 nm tall, and the kit wants a V1
+       cut exactly as wide as its M2 line (V1.M2.AUX.2). The tile's first
+       sign-off draw listed 20 such markers, two at each of the 10 stacks
+       that its windows held, e.g. (14.619, 0.018) to (14.637, 0.036) um.
+       Sign-off counts the rule with the markers that stock blocks make
+       too and does not judge it, so the run passed.
+     - medium
+     - The M2 pad is dropped. The V1 pair's M2 is VIA23's own, 100 x 18 nm,
+       well over the minimum area.
+     - The tile's recorded sign-off run of x2 and seeds 1 to 3 (``make
+       edge-drc-seeds``): no V1.M2.AUX.2 marker near a stack
+       (``scripts/drc_stack_windows.py``). In the default draw the markers
+       within 1 um of the stacks equal release 1.2's in number and rule, and
+       each seed's count of unjudged markers equals release 1.0's
+   * - O2
+     - The new shapes had partial DRC cover. The tile's default draw ran on
+       36 of its 77 windows, which held 10 of the 14 stacks (not south
+       x = 1.146, 52.446 and 68.646 um, nor north x = 68.838 um). No draw of
+       the top had run.
+     - medium
+     - Further draws on both levels, with a listing of the stacks that the
+       windows of all draws hold.
+     - Tile: 12 of the 14 stacks lie in a window of the default draw or
+       seeds 1 to 3; the corner windows at south x = 1.146 and 68.646 um
+       were not drawn. The top's draws are in the run record DRC coverage
+   * - O3
+     - The top's south row (349 port buffers among fillers and taps) now
+       reaches VSS along its M1 rail into 32 V1 pairs, 5.4 to 21.6 um apart,
+       where release 1.2 had an M2 rail with 9,721 V1 cuts. The top's drop
+       had not been measured on the new grid.
+     - medium
+     - The top's static drop is measured by sign-off on release 1.3 and
+       compared with release 1.2's, worst point and value.
+     - The top's recorded sign-off run of x2: VSS drop 1.850% (release
+       1.2: 1.814%) against the 1.9% share, now at a hold buffer of the south
+       row. The south rail's worst went from 5.73 to 12.95 mV
+       (``scripts/edge_row_drop.py``), and the sum at 1.25 x peak from 2.595%
+       to 2.639% VSS (``make edge-ir-sum``). Not mended: more V1 pairs need
+       a path of their own to the grid, through M2 or M3 among the signal
+       wires. Listed open
+   * - O4
+     - ``settings(edge_row_inset)`` did not remove the cause at the tile.
+       The pdn step blocked the rows by the die's edges and the floorplan
+       counted the fence bands from them, so with the setting the first and
+       last real rows would take cells under the M3 pins, where the grid
+       drops its stacks. No run backed the plan's claim.
+     - medium
+     - The blocked rows and the fence bands count from the first and last
+       rows. Both levels' floorplan and pdn steps were run with the setting
+       at 1.
+     - Trials in scratch folders: rows from 0.27 um, the tile's first and
+       last rows blocked, no supply shape or supply pin past either die
+   * - O5
+     - The goals bound ``nets_rerouted`` at 6 and 4, counted as two supply
+       nets and the tile's two signal nets with two to spare. Sign-off reads
+       2 at the tile, so the supply nets are not counted, and the bounds let
+       four unplanned nets through at each level. ``cells_resized`` had no
+       goal.
+     - low
+     - ``cells_resized`` at 0 at both levels. The ``nets_rerouted`` bounds
+       are kept (below).
+     - The recorded runs read ``nets_rerouted`` 2 at both levels, and the top
+       touched no signal net, so sign-off counts the supply nets and the
+       finding's count was wrong. The bounds stay at 6 and 4, and
+       ``cells_resized`` is bound at 0. Goals pass in both runs
+   * - O6
+     - Nothing an integrator reads covered release 1.3: the integration notes
+       still showed release 1.2 and its 17 nm pads, there was no release 1.3
+       record, and neither named the changed supply pins or the 9 nm of the
+       kit's rails that stay past the outline.
+     - medium
+     - The integration notes and the release 1.3 record name the supply pin
+       changes and the kit's pieces past the outline, with the clearance a
+       neighbour must keep.
+     - Integration (Outline and pins, Views) and run record Release 1.3
+   * - O7
+     - The outline check waived any kit-cell piece on any layer at any depth,
+       removed own shapes under waived pieces without a word, read datatypes
+       0 and 251 only, and left V0 out at the tile.
+     - low
+     - The waiver holds for M1 and V0 and at most 9 nm. Own shapes under the
+       kit's rails are listed and counted apart, every datatype is read, and
+       the tile is checked on V0.
+     - ``make outline-check`` and ``outline-check-release-1-2``, and a small
+       GDS with a kit cell 30 nm out and an M3 shape on datatype 7 past the
+       outline, on which the check failed (run once, not kept)
+   * - O8
+     - The edge stage took the row height as a constant, and moved an M1
+       rail found past the east or west edge along y without an error. Both
+       levels' stages list north and south shapes only, so neither layout
+       is touched.
+     - low
+     - The row height comes from the rows, and any wire past the east or
+       west edge, stripes apart, stops the stage.
+     - Read only. No database with a rail past the east or west edge was
+       built.

@@ -10,23 +10,24 @@ chains and a supply grid that ends on M9 under a bump array. Ports, registers
 and their behaviour are specified in the interface document (Interface), and
 the structure and budgets in the plan (Operand buffet hierarchy).
 
-Release 1.2 is handed off, with one known DRC violation that a further draw
-of sign-off's DRC windows found after its release runs (run record DRC
-coverage, Respin top): an M3 corner 16 nm from a via pad of ``u_tile_2``
-that lies 17 nm outside the tile's outline, where the tile's abstract does
-not show it. It needs a fix in metal before tape-out; the same corner occurs
-once in releases 1.0 and 1.1 (a probe of their GDS, not judged by the deck).
-Release 1.2 is a respin of the top from release 1.1's RTL,
-placed and routed again with a new ``clk`` tree and 68 spare cells (sign-off
-configuration ``operand_buffet_respin``, views from ``make respin-handoff``
-in ``build/handoff_respin/``, which also holds the tile's), with release
-1.0's tile, unchanged. The respin keeps release 1.1's function, ports, pins, pin
-order and outline; every cell of the top is placed and routed again. The run
-records are Respin of the top, PE input window and Release 1.2. Release 1.1
-(the control reset flush made as a functional ECO on release 1.0's routed
-top, configuration ``operand_buffet_eco``) and release 1.0 are recorded in
-the run records Functional ECO: control reset flush, Release 1.1 and Release
-1.0.
+Release 1.3 is handed off. It is release 1.2's tile and respin top with
+the supply shapes at their die edges drawn again inside the outline, by a
+metal-only ECO on both routed layouts (plan, Shapes inside the outline). In
+release 1.2 the grid's edge rails, their V1 arrays and via stacks reached up
+to 23 nm past both levels' outlines, where the tile's abstract did not show
+them, and one top wire came within 16 nm of such a pad of ``u_tile_2``, a
+DRC violation found after release 1.2's runs (run record DRC coverage).
+Releases 1.0, 1.1 and 1.2 all carry that tile-edge corner. Release 1.3's
+configurations are ``buffet_tile_edge`` and ``operand_buffet_edge``, and
+``make edge-handoff`` writes its views of both levels to
+``build/handoff_edge/``. Function, cells, placement, clock trees, signal
+wiring, signal pins and pin order are release 1.2's, which is the respin of
+the top from release 1.1's RTL with a new ``clk`` tree and 68 spare cells,
+on release 1.0's tile. The run records are Release 1.3, Respin of the top,
+PE input window and Release 1.2. Release 1.1 (the control reset flush made as
+a functional ECO on release 1.0's routed top, configuration
+``operand_buffet_eco``) and release 1.0 are recorded in the run records
+Functional ECO: control reset flush, Release 1.1 and Release 1.0.
 
 Outline and pins
 ----------------
@@ -38,6 +39,16 @@ to ``u_tile_3``) stands at R0 and the south row (``u_tile_4`` to
 ``u_tile_7``) is mirrored, with tile columns at x = 32.004, 111.996, 191.988
 and 272.016 um. The tiles stand about 8 um from the north, east and south
 edges and 32 um from the west edge.
+
+No shape of the block's own wiring lies past its outline, nor of the
+tile's past the tile's (``make outline-check``). The kit's cells draw their
+M1 rails and the V0 contacts on them 9 nm across the cell boundary, and the
+cells of the top's south row, like the tile's eight tap cells in its north
+and south rows, stand on the die edge. So M1 and V0 reach 9 nm past the
+top's south edge along its whole width, and past the tile's north and south
+edges at its taps. The top's own M1 rail lies within those cells' rails. A
+neighbour must keep its M1 and V0 at the kit's spacing from a line 9 nm south
+of the block.
 
 The block routes signals on M2 to M7 and clocks on M4 to M7. M8 and M9 are
 nearly solid supply straps, so no chip-level signal can be routed over the
@@ -257,7 +268,10 @@ Supply
 ------
 
 The block's supply pins are its M9 straps, laid out for a bump array of
-40 um pitch with 16 um pads. Nine columns and nine rows of bumps are centred
+40 um pitch with 16 um pads. In release 1.3 they start at the die edge
+(y = 0); in earlier releases they began 9 nm south of it. The tile's supply
+pins are its M6 straps; release 1.3 also drops its M2 pin shapes at the ends
+of the edge rails and moves its M1 ones inside the outline. Nine columns and nine rows of bumps are centred
 on the die, with centres from 14.992 to 334.992 um on both axes. VDD and VSS
 alternate along rows and columns, starting with VDD at the southwest bump,
 which gives 41 VDD and 40 VSS bumps. Each bump column covers a 1.8 um VDD
@@ -280,27 +294,32 @@ the cells and leave out the bumps and the package.
 =====================  ===========  ========================  ==============================================
 drop                   limit        value                     run
 =====================  ===========  ========================  ==============================================
-tile at peak           0.5%         0.267% VDD, 0.262% VSS    the tile's sign-off run in release 1.2's
-                                                              ``make signoff``
-top at peak            1.9%         1.582% VDD, 1.814% VSS    the respin top's sign-off run in the same
-both levels at         3% a rail    2.311% VDD, 2.595% VSS    ``make respin-ir-sum`` on those two runs
+tile at peak           0.5%         0.267% VDD, 0.262% VSS    the tile's sign-off run of release 1.3
+top at peak            1.9%         1.582% VDD, 1.850% VSS    the top's sign-off run of release 1.3
+both levels at         3% a rail    2.311% VDD, 2.639% VSS    ``make edge-ir-sum`` on those two runs
 1.25 x peak
 =====================  ===========  ========================  ==============================================
 
-The top's worst points are at (110.9, 186.0) um on VDD and (110.9, 186.3) um
-on VSS, in the spine, at an SRAM's clock buffer. The power behind these
-figures is 12.31 mW for a tile and 192.50 mW for the block, of which
-156.49 mW is counted for the macros (the eight SRAMs and the eight tiles);
-see the run records Static IR drop at peak power and Release 1.2.
+The top's worst point on VDD is at (110.9, 186.0) um, in the spine, at an
+SRAM's clock buffer. On VSS it is now on the south edge, at a hold buffer of
+the south row near x = 118.5 um. Release 1.3 reaches that row's VSS rail
+through 32 V1 pairs at the moved via stacks, where release 1.2 had an M2
+rail with V1 cuts along the whole edge, so the row's worst VSS drop rose
+from 5.73 to 12.95 mV, and the top's from 1.814% to 1.850% (release 1.2's
+run and release 1.3's, read by ``scripts/edge_row_drop.py``). The power
+behind these figures is 12.31 mW for a tile and 192.50 mW for the block, of
+which 156.49 mW is counted for the macros (the eight SRAMs and the eight
+tiles); see the run records Static IR drop at peak power and Release 1.3.
 
 Views
 -----
 
-``make respin-handoff`` writes release 1.2's views of both levels to
-``build/handoff_respin/``: the respin top's and the tile's, each file named
-after its level. ``make eco-handoff`` (release 1.1, ``build/handoff_eco/``)
-and ``make handoff`` (release 1.0, ``build/handoff/``) write the earlier
-releases' sets from the same scripts.
+``make edge-handoff`` writes release 1.3's views of both levels to
+``build/handoff_edge/``: the top's and the tile's, each file named after its
+level. ``make respin-handoff`` (release 1.2, ``build/handoff_respin/``),
+``make eco-handoff`` (release 1.1, ``build/handoff_eco/``) and ``make
+handoff`` (release 1.0, ``build/handoff/``) write the earlier releases' sets
+from the same scripts.
 
 =================  =========================  ==========================================
 view               files                      corners and modes
@@ -323,13 +342,14 @@ Each Liberty view is written from the routed layout in a session of its own
 corner and mode, from that mode's constraints without the port drivers; the
 top's shift views time its tiles from the tiles' shift views. The abstract
 is written in the SS session, with its obstructions clipped to the outline.
-The tile's GDS has M3 via pads that reach up to 17 nm beyond its
-outline, which the abstract does not show, so a top's router may come too
-close to them (run record DRC coverage, Respin top).
+In release 1.3 nothing of the tile's wiring lies past that outline. In
+releases 1.0 to 1.2 the tile's GDS has supply pads up to 23 nm past it, which
+the abstract does not show, so a top's router may come too close to them
+(run record DRC coverage, Respin top).
 The top's GDS holds the tile's GDS and the standard cells, and leaves the
 ``fakeram_256x128`` cells empty, so the chip must merge the SRAM layout. The
 top's views are written like the tile's, one corner a session, and
-``make respin-read-views`` reads both levels' abstracts and their views of
+``make edge-read-views`` reads both levels' abstracts and their views of
 each corner and mode back: the pins, their sides and layers, and the timing
 arcs (run record Hand-off views).
 
@@ -354,7 +374,7 @@ Estimates and unchecked items
   ``scan_out`` ports were not compared.
 * Power comes from activity without cell delays, so glitch power is left out.
 * The top's gate-level runs in sign-off simulate the tiles from their RTL.
-  An own check (``make respin-gates``) runs the workload and March on the
+  An own check (``make edge-gates``) runs the workload and March on the
   top's final netlist with all eight tiles as their final netlist, without
   timing (run record Gate-level runs of the whole hierarchy).
 * No chip-level tool has read the shift-mode views; only the project's own

@@ -845,10 +845,11 @@ M6 of the tile and V5 to V8 and M6 to M8 of the top. The supply pins change
 because the edge rails carry pin shapes at their ends. The top takes the new
 tile's GDS, abstract and timing views. The sign-off configurations
 (``signoff/buffet_tile_edge.toml`` and ``signoff/operand_buffet_edge.toml``)
-freeze the rest against release 1.2. Sign-off counts the tile's two signal
-nets as rerouted and the supply nets not at all, so ``nets_rerouted`` is bound
-at 4 at the tile and 2 at the top (the plan's 2 and 0, and two to spare), and
-the added, moved, removed and resized cells at 0.
+freeze the rest against release 1.2 and bound ``nets_rerouted`` at 6 and 4
+(the two supply nets, the tile's two signal nets, and two to spare) and the
+added, moved, removed and resized cells at 0. Sign-off reads 2 at both
+levels: the supply nets, as the tile's two signal nets came back on the same
+wires.
 
 Later layouts
 ~~~~~~~~~~~~~

@@ -69,6 +69,10 @@ r22       operand_buffet  final          +3.2    0         +8.8    0         0  
 e1        operand_buffet  control flush  +3.2    0         +8.8    --        0          78,652 um2
 e1        operand_buffet  eco            +3.2    0         +8.8    --        0          78,654 um2
 e1        operand_buffet  final          +3.2    0         +8.8    --        0          78,654 um2
+x1        buffet_tile     edge           +0.2    0         +4.1    --        0          5,133 um2
+x1        operand_buffet  edge           +16.9   0         +12.7   --        0          78,648 um2
+x2        buffet_tile     edge           +0.2    0         +4.1    --        0          5,133 um2
+x2        operand_buffet  edge           +16.9   0         +12.7   --        0          78,648 um2
 ========  ==============  =============  ======  ========  ======  ========  =========  ===========
 
 The top's area includes the eight macros and the eight tiles. Records of the
@@ -92,7 +96,16 @@ reset flush made in place on r22's database after its ECO stage, then r22's
 ECO and final stages on it, in ``build/flow/operand_buffet_eco/``. The
 release 1.1 checkout rebuilt t17, r22 and e1 with the same DEF, bit for bit.
 
-The releases are recorded in ``signoff_release.rst`` and
-``signoff_release_1_1.rst``, the latter with its CI runs.
+x1 and x2 are the edge stage of release 1.3 (``flow/edge_eco.tcl``) on
+t17 and on the respin top's final layout (run n7 of ``respin.rst``). They
+move the supply shapes at the die edges inside the outline and route again
+the signal nets near them (two at the tile, none at the top). x1 put each new
+V1 pair in a 36 nm M2 pad, which broke the kit's V1.M2.AUX.2 at every cut
+(design review, O1). x2 keeps VIA23's 18 nm M2 and is released. Neither moved
+a timing figure of the flow's reports.
+
+The releases are recorded in ``signoff_release.rst``,
+``signoff_release_1_1.rst``, ``signoff_release_1_2.rst`` and
+``signoff_release_1_3.rst``, the first two with their CI runs.
 The reset rules corrected after release 1.1 are in ``synchronizer_model.rst``,
 and the further DRC draws of both releases in ``drc_coverage.rst``.

@@ -22,6 +22,29 @@ buffet_tile,setup_slack_ns,0.013089
 buffet_tile,synth_cells,17664
 buffet_tile,timed_endpoints,46592
 buffet_tile,wire_length_um,145591
+buffet_tile_edge,bench_child_read_latency_cycles,2
+buffet_tile_edge,bench_child_reads_per_cycle,32
+buffet_tile_edge,bench_cycles,8371
+buffet_tile_edge,bench_drain_stall_fills_per_cycle,1
+buffet_tile_edge,bench_drains_per_cycle,1
+buffet_tile_edge,bench_fills_per_cycle,1
+buffet_tile_edge,bench_parent_to_child_cycles,4
+buffet_tile_edge,bench_shrink_to_free_cycles,8
+buffet_tile_edge,bench_window_end_ns,1698.78
+buffet_tile_edge,bench_window_start_ns,318.78
+buffet_tile_edge,cell_area_um2,5099.08
+buffet_tile_edge,core_area_um2,7350.42
+buffet_tile_edge,die_area_um2,7350.42
+buffet_tile_edge,excepted_endpoints,18508
+buffet_tile_edge,exceptions,3
+buffet_tile_edge,hold_slack_ns,0.002276
+buffet_tile_edge,max_delays_ns,2
+buffet_tile_edge,period_ns,0.6896
+buffet_tile_edge,power_mw,12.3099
+buffet_tile_edge,setup_slack_ns,0.013091
+buffet_tile_edge,synth_cells,17664
+buffet_tile_edge,timed_endpoints,46592
+buffet_tile_edge,wire_length_um,145591
 operand_buffet,bench_child_read_latency_cycles,2
 operand_buffet,bench_child_reads_per_cycle,32
 operand_buffet,bench_cycles,8371
@@ -68,6 +91,29 @@ operand_buffet_eco,setup_slack_ns,0.002272
 operand_buffet_eco,synth_cells,30970
 operand_buffet_eco,timed_endpoints,72924
 operand_buffet_eco,wire_length_um,828288
+operand_buffet_edge,bench_child_read_latency_cycles,2
+operand_buffet_edge,bench_child_reads_per_cycle,32
+operand_buffet_edge,bench_cycles,8415
+operand_buffet_edge,bench_drain_stall_fills_per_cycle,1
+operand_buffet_edge,bench_drains_per_cycle,1
+operand_buffet_edge,bench_fills_per_cycle,1
+operand_buffet_edge,bench_parent_to_child_cycles,4
+operand_buffet_edge,bench_shrink_to_free_cycles,8
+operand_buffet_edge,bench_window_end_ns,1729.14
+operand_buffet_edge,bench_window_start_ns,349.14
+operand_buffet_edge,cell_area_um2,8295.79
+operand_buffet_edge,core_area_um2,122463
+operand_buffet_edge,die_area_um2,122489
+operand_buffet_edge,excepted_endpoints,25844
+operand_buffet_edge,exceptions,18
+operand_buffet_edge,hold_slack_ns,0.009121
+operand_buffet_edge,max_delays_ns,15.6896
+operand_buffet_edge,period_ns,0.6896
+operand_buffet_edge,power_mw,192.499
+operand_buffet_edge,setup_slack_ns,0.011036
+operand_buffet_edge,synth_cells,30970
+operand_buffet_edge,timed_endpoints,72924
+operand_buffet_edge,wire_length_um,844187
 operand_buffet_respin,bench_child_read_latency_cycles,2
 operand_buffet_respin,bench_child_reads_per_cycle,32
 operand_buffet_respin,bench_cycles,8415

@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 6
 
 # MODES
 [[mode]]

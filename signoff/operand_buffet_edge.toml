@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2
+max = 4
 
 # MODES
 [[mode]]
