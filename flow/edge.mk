@@ -130,3 +130,9 @@ edge-drc-seeds: edge-flow
 	$(PYTHON) scripts/drc_seeds.py --json build/signoff/edge_drc_seeds.json \
 		$(foreach seed,$(EDGE_DRC_SEEDS),build/signoff/drc_$(EDGE_TILE)_s$(seed)) \
 		$(foreach seed,$(EDGE_DRC_TOP_SEEDS),build/signoff/drc_$(EDGE_TOP)_s$(seed))
+
+# RECORD PICTURES
+.PHONY: edge-pictures
+edge-pictures:
+	$(call record_picture,$(EDGE_TILE),$(EDGE_TILE_FLOW)/final.def,runs/buffet_tile_edge_final.jpg)
+	$(call record_picture,$(EDGE_TOP),$(EDGE_TOP_FLOW)/final.def,runs/operand_buffet_edge_final.jpg)
