@@ -31,10 +31,10 @@ outline-check: $(call outline_inputs,buffet_tile_edge,buffet_tile) $(call outlin
 	exit $$status
 
 # Release 1.2's tile and respin top, whose via stacks reach past the south and north edges: the
-# check must fail on both. No prerequisites, so that make never rebuilds a release's layouts; a
-# missing file fails the check without the expected line.
+# check must fail on both. Release 1.3 is built from these layouts but needs neither their GDS
+# nor the top's abstract, so they are prerequisites here.
 outline-check-release-1-2: DEMO_ROOT := $(OUTLINE_ROOT)
-outline-check-release-1-2:
+outline-check-release-1-2: $(call outline_inputs,buffet_tile,buffet_tile) $(call outline_inputs,operand_buffet_respin,operand_buffet)
 	$(outline_python)
 	@status=0; \
 	$(call expect_fail,buffet_tile,buffet_tile M3: 14 own pieces beyond the outline,\
