@@ -706,7 +706,11 @@ higher were not checked that way.
        windows of all draws hold.
      - Tile: 12 of the 14 stacks lie in a window of the default draw or
        seeds 1 to 3; the corner windows at south x = 1.146 and 68.646 um
-       were not drawn. The top's draws are in the run record DRC coverage
+       were not drawn. Top: 15 of its 32 south stacks lie in a window of
+       the default draw or seeds 1 to 3 (run record DRC coverage, Release
+       1.3). Every draw passes, and the markers near the stacks equal
+       release 1.2's, draw by draw. The stacks in no drawn window stay
+       unjudged
    * - O3
      - The top's south row (349 port buffers among fillers and taps) now
        reaches VSS along its M1 rail into 32 V1 pairs, 5.4 to 21.6 um apart,

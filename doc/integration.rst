@@ -364,9 +364,10 @@ Estimates and unchecked items
   1.2 mW too much. The top's power and IR drop are pessimistic by about
   9.6 mW of 192 mW, and are estimates.
 * DRC ran on a sample of windows, 36 of the tile's 77 and 252 of the top's
-  1,260 in each run, with three further draws a level on the release
-  layouts (run record DRC coverage). Markers in rules that stock blocks
-  break too were not judged.
+  1,260 in each run, with three further draws a level on release 1.3's
+  layouts, all passing. Of the moved edge via stacks, 12 of the tile's 14
+  and 15 of the top's 32 lie in a drawn window (run record DRC coverage).
+  Markers in rules that stock blocks break too were not judged.
 * The kit has no LVS deck and no antenna rules. LVS traced metal and vias to
   the cells' pins and extracted no device. At the top the SRAMs were taken as
   their LEF pins and the tiles traced to their pins only.

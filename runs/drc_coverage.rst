@@ -95,7 +95,66 @@ release 1.0 top     (68.184, 232.609) to (68.202, 236.921)      (68.205, 236.937
 The release 1.0 and ECO tops were those that CI rebuilt from ``64822e7``.
 Their corner has the same geometry as the respin's, but no sign-off draw has
 reached it, so the deck has not judged it. Every release so far therefore
-carries one such corner. The fix is still to come: an ECO stage on the
-routed database that routes the two wires again clear of the pads, and for
-later layouts an abstract, or a keep-out at the tiles' edges, that shows the
-shapes beyond the outline; then a new sign-off with further draws.
+carries one such corner. Release 1.3 fixes it at the cause (below).
+
+Release 1.3
+-----------
+
+Release 1.3's edge stage moves the supply shapes at both levels' die edges
+inside the outline (plan, Shapes inside the outline), which clears the
+corner above. The rows come from the recorded sign-off runs of its layouts
+(x2 in ``runs.rst``), whose final DEFs are those of the clean release
+checkout, and from ``make edge-drc-seeds EDGE_DRC_JOBS=2`` on the same
+layouts (seeds 1 to 3 at both levels, the tile's three first, then the
+top's three side by side; the top's took 7,381 to 7,538 s each, beside other
+runs)::
+
+    drc-seeds: PASS, 6 runs read
+
+===========================  =======  =======  ===================  =================================
+level                        draw     result   windows checked      markers not judged (stock rules)
+===========================  =======  =======  ===================  =================================
+``buffet_tile_edge``         default  PASS     36 of 77 (47%)       26,573 in 11 rules
+``buffet_tile_edge``         seed 1   PASS     36 of 77 (47%)       27,159 in 12 rules
+``buffet_tile_edge``         seed 2   PASS     36 of 77 (47%)       26,774 in 12 rules
+``buffet_tile_edge``         seed 3   PASS     36 of 77 (47%)       27,453 in 12 rules
+``operand_buffet_edge``      default  PASS     252 of 1,260 (20%)   192,297 in 15 rules
+``operand_buffet_edge``      seed 1   PASS     252 of 1,260 (20%)   199,011 in 15 rules
+``operand_buffet_edge``      seed 2   PASS     252 of 1,260 (20%)   192,405 in 15 rules
+``operand_buffet_edge``      seed 3   PASS     252 of 1,260 (20%)   194,802 in 15 rules
+===========================  =======  =======  ===================  =================================
+
+Seed 2 of the top, the draw that found the corner in release 1.2, passes.
+Each tile draw counts exactly the unjudged markers of the same seed on
+release 1.0's tile, and each top draw counts 9 to 14 fewer than on release
+1.2's top.
+
+``scripts/drc_stack_windows.py`` (a listing, not a check) reads which of the
+edge via stacks the windows of these draws hold, and the markers within
+1 um of them. The first version of the stage (x1), whose V1 pairs stood in
+36 nm M2 pads, had 20 V1.M2.AUX.2 markers at the 10 tile stacks that its
+default draw held, as the review read them (design review, O1). On x2:
+
+=========================  =========================  =================================
+level                      stacks in a drawn window   markers within 1 um of them
+=========================  =========================  =================================
+tile, 14 stacks            12 (south x = 1.146 and    the same rules and counts as at
+                           68.646 um never drawn)     release 1.2's stacks, draw by draw
+top, 32 south stacks       15                         the same as release 1.2's, draw by
+                                                      draw
+=========================  =========================  =================================
+
+No V1.M2.AUX.2 marker lies near a stack, and every marker near one is in a
+rule that stock blocks break too (V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2,
+V6.M7.AUX.2, M4.S.5 and, at the tile, GATE.S.1, LIG.S.4-5 and M1.S.2).
+Two tile stacks and 17 top stacks lie in no drawn window, so the deck has
+not judged them. Seeds 4 to 6 of the top were not run: each top draw takes
+about two hours at two cores, beyond the time left after the release runs.
+Seeds 4 to 6 of the tile were started and stopped unfinished to leave
+memory to the release runs, after the make signoff run of the top had been
+stopped by the machine running out of memory (``signoff_release_1_3.rst``).
+The union of the draws was not measured as an area.
+
+``scripts/tile_edge_probe.py`` on release 1.3's merged top GDS finds no tile
+shape beyond the tiles' outlines and no top piece within 20 nm of one, on M2,
+M3 and M4.

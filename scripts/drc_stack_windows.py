@@ -79,8 +79,11 @@ def main():
         x, y, edge = stack
         places = ", ".join(held[stack]) or "no window"
         print(f"stack {edge} x {x:.3f} y {y:.3f}: {places}")
-    drawn = sum(1 for stack in stacks if held[stack])
-    print(f"stacks held by a window of these runs: {drawn} of {len(stacks)}")
+    for edge in ("south", "north"):
+        on_edge = [stack for stack in stacks if stack[2] == edge]
+        if on_edge:
+            drawn = sum(1 for stack in on_edge if held[stack])
+            print(f"{edge} stacks held by a window of these runs: {drawn} of {len(on_edge)}")
     for folder in sys.argv[2:]:
         name = Path(folder).name
         rules = {rule: count for (run, rule), count in near.items() if run == name}

@@ -11,28 +11,31 @@ clocking, spare cells, power), `interface.rst` (ports, registers, concurrent
 requests, resets), `design_review.rst` (review findings and the test of each)
 and `integration.rst` (the block as chip integration sees it).
 
-<img src="runs/operand_buffet_respin_final.jpg" alt="Routed top level of release 1.2" width="450">
+<img src="runs/operand_buffet_edge_final.jpg" alt="Routed top level of release 1.3" width="450">
 
 ## Releases
 
-**Release 1.2 is the hand-off, commit `64822e7`,** with one known DRC
-violation, open: it passes `make signoff` and the release bars, but a further
-draw of sign-off's DRC windows (`make respin-drc-seeds`, seed 2) found one
-M3 corner-to-corner spacing violation at a tile's edge, real in the merged
-GDS. Its cause, the tile's via pads reaching 17 nm beyond the tile's outline
-where its abstract does not show them, gives the same corner once in
-releases 1.0 and 1.1 as well, by a probe of their GDS that the deck has not
-judged ([DRC coverage](runs/drc_coverage.rst)). It needs a fix in metal and
-a new sign-off before tape-out.
+**Release 1.3 is the hand-off, commit `dc8e2c4`.** It is release 1.2's
+tile and top with the supply shapes at their die edges drawn again inside
+the outline, by a metal-only ECO on both routed layouts (plan, Shapes inside
+the outline). In releases 1.0 to 1.2 the grid's edge rails, V1 arrays and
+via stacks reach up to 23 nm past both levels' outlines, where the tile's
+abstract does not show them, and one top wire comes within 16 nm of such a
+pad of a tile: a DRC violation (M3.S.6) in each of those releases, found
+after release 1.2's runs ([DRC coverage](runs/drc_coverage.rst)). Release
+1.3 keeps release 1.2's cells, placement, clock trees, signal wiring,
+signal pins and timing, and changes supply shapes and supply pins only. Its
+set is the sign-off configurations `buffet_tile_edge` and
+`operand_buffet_edge`, and `make edge-handoff` writes both levels' views, in
+`func` and `shift`, to `build/handoff_edge/` ([release 1.3
+record](runs/signoff_release_1_3.rst)).
 
-Release 1.2 is a respin of the top from
-release 1.1's RTL, placed and routed again with a new `clk` tree that widens
-the PE input window, and 68 spare cells for a later fix in metal only. The
-tile is release 1.0's, unchanged. Its set is the sign-off configuration
-`operand_buffet_respin` with the tile's `buffet_tile`, and `make
-respin-handoff` writes both levels' views, in `func` and `shift`, to
-`build/handoff_respin/` ([release 1.2 record](runs/signoff_release_1_2.rst),
-[respin](runs/respin.rst), [PE input window](runs/pe_window.rst)).
+**Release 1.2** is commit `64822e7`: a respin of the top from release 1.1's
+RTL, placed and routed again with a new `clk` tree that widens the PE input
+window, and 68 spare cells for a later fix in metal only, on release 1.0's
+tile ([release 1.2 record](runs/signoff_release_1_2.rst),
+[respin](runs/respin.rst), [PE input window](runs/pe_window.rst)). It
+carries the tile-edge corner above at (206.59, 236.93) um.
 
 **Release 1.1** is commit `9115006`: release 1.0 with a control reset flush
 made as a functional ECO on its routed top ([release 1.1
@@ -42,34 +45,34 @@ three reset rules, which the synchronizer model showed to be too short
 low across at least four rising `ctrl_clk` edges (not three), a pulse on
 `rst_n` must span at least two rising `clk` edges (not any pulse), and
 `rst_n` is released no earlier than four `ctrl_clk` and three `clk` cycles
-after `ctrl_rst_n` fell (not three `ctrl_clk` cycles). Release 1.2 carries
-the corrected rules (Interface, Resets).
+after `ctrl_rst_n` fell (not three `ctrl_clk` cycles). Releases 1.2 and 1.3
+carry the corrected rules (Interface, Resets). It carries the tile-edge
+corner at (68.20, 236.93) um, by a probe of its GDS that the deck has not
+judged.
 
 **Release 1.0** is commit `965be64` ([release 1.0
-record](runs/signoff_release.rst)).
+record](runs/signoff_release.rst)), with the same corner as release 1.1.
 
-All three stay buildable at head: `make flow` builds release 1.0's layouts,
-`make eco-flow` release 1.1's ECO top from them, and `make respin-flow`
-release 1.2's top; `git checkout` of a release's commit and `make signoff`
-rebuild and sign off that release as it was.
+All four stay buildable at head: `make flow` builds release 1.0's layouts,
+`make eco-flow` release 1.1's ECO top from them, `make respin-flow` release
+1.2's top and `make edge-flow` release 1.3's levels from release 1.2's;
+`git checkout` of a release's commit and `make signoff` rebuild and sign off
+that release as it was.
 
 ## Targets and results
 
-Every figure below comes from release 1.2's `make signoff` on a clean
-checkout of `64822e7` ([check lines](runs/reports/release_1_2_signoff.txt)): the
-flow's reports, the sign-off runs of the tile and of the respin top, and
-`make respin-flat-timing`, `respin-check-targets`, `respin-ir-sum`,
-`respin-scan-shift`, `eco-bench` and `eco-bench-sync` in it. PE window
-figures are read per endpoint from the respin's sign-off timing tables, and
-the flat figures between the levels and the lag come from `make
-respin-clock-branches` on the same layouts rebuilt by CI
-([clock branches](runs/reports/release_1_2_clock_branches.txt)). Bench
-figures come from the workload run of the respin's sign-off bench check.
+Every figure below comes from release 1.3's `make signoff` on a clean
+checkout of `dc8e2c4` ([check lines](runs/reports/release_1_3_signoff.txt)):
+the flow's reports, the sign-off runs of the tile and of the top, and `make
+edge-flat-timing`, `edge-clock-branches`, `edge-check-targets`,
+`edge-ir-sum`, `edge-scan-shift`, `eco-bench` and `eco-bench-sync` in it. PE
+window figures are read per endpoint from the top's sign-off timing tables.
+Bench figures come from the workload run of the top's sign-off bench check.
 Figures through the macros rest on their placeholder views and are
-estimates. Release 1.1's figures, in brackets, come from the runs that the
-respin's record names for it.
+estimates. Every figure equals release 1.2's but the top's VSS drop, which
+rose at the south edge (below); release 1.1's figures are in brackets.
 
-| target | limit | tile | top (respin, release 1.2) | source |
+| target | limit | tile | top (release 1.3) | source |
 |---|---|---|---|---|
 | setup at SS, 689.6 ps, 5% OCV | slack >= 0 | +0.2 ps flow; +13.1 ps sign-off | +16.9 ps flow; +11.0 ps sign-off; +13.08 ps flat | flow, sign-off, flat timing |
 | hold at SS and FF | slack >= 0 | +27.3 / +4.1 ps flow; +2.3 ps sign-off | +46.9 / +12.7 ps flow; +9.1 ps sign-off; +26.6 / +2.52 ps flat, the FF figure inside a tile | flow, sign-off, flat timing |
@@ -82,19 +85,21 @@ respin's record names for it.
 | SLVT share of cells | <= 35% | 0% | 2.8% own, 0.5% with the tiles | targets |
 | tile utilization | 62% | 62% placed | | targets |
 | channels between tiles | <= 12 um | | 10.008 to 10.044 um | targets |
-| static IR drop at peak (share of 2.4%) | tile 0.5%, top 1.9% | 0.267% VDD, 0.262% VSS | 1.582% VDD, 1.814% VSS | sign-off ir |
-| IR drop of both levels at 1.25 x peak | <= 3% a rail | | 2.311% VDD, 2.595% VSS | IR sum |
+| static IR drop at peak (share of 2.4%) | tile 0.5%, top 1.9% | 0.267% VDD, 0.262% VSS | 1.582% VDD, 1.850% VSS (release 1.2: 1.814% VSS), at the south row, which reaches its VSS through 32 V1 pairs | sign-off ir |
+| IR drop of both levels at 1.25 x peak | <= 3% a rail | | 2.311% VDD, 2.639% VSS (release 1.2: 2.595% VSS) | IR sum |
 | power at the workload | | 12.31 mW | 192.50 mW, of it 156.49 mW for the macros (estimate); the top's clock buffers 6.59 mW (release 1.1: 191.99 and 6.00 mW) | sign-off power |
 | fills, drains, child reads a cycle | 1, 1, 32 | | 1, 1, 32 | bench workload |
 | child read, parent read to readable child entry, shrink to freed line | <= 2, 8, 8 cycles | | 2, 4, 8 cycles | bench workload |
 | scan shift through every chain | every chain | 9 of 9 | 84 of 84 | scan shift |
-| reset checks, four-state | pass | | pass on the RTL and on the respin's final netlist | reset checks |
-| BIST March on all eight macros, final netlist | pass | | march and march with a stuck bit pass in sign-off's gate-level runs and with all tiles as netlists | sign-off gatesim, `make respin-gates` |
+| reset checks, four-state | pass | | pass on the RTL and on the top's final netlist | reset checks |
+| BIST March on all eight macros, final netlist | pass | | march and march with a stuck bit pass in sign-off's gate-level runs and with all tiles as netlists | sign-off gatesim, `make edge-gates` |
 | control reset at any clock ratio | rules hold at 0.5, 1, 7.25, stopped | | every case passes; release 1.0's RTL fails at 0.5, 1 and close, as expected | `make eco-bench` |
 | the same with a random synchronizer model | every run passes with four-edge resets | | 12 runs in seeds 1 to 4 pass; three-edge resets fail in 4 of 4; close reset grid passes bounded, `flush_no_drain` caught in 4 of 4 | `make eco-bench-sync` |
 | synthesized cells (locked ceiling) | 64,000 tile, 56,000 top | 17,664 | 30,970 own, spare cells apart | sign-off size |
 | spare cells | | none | 68 spares (16 flops, 52 gates) and their 68 ties, 14.1 um2 | placement log |
 | die area (outline goal) | 7,352 um2 tile, 122,500 um2 top | 7,350.4 um2 | 122,488.8 um2 (349.984 um square) | sign-off goals |
+| shapes past the outline, own wiring | none | none (8 tap cells' M1 rails and V0 9 nm out, the kit's) | none (the south row's M1 rails and V0 9 nm out, the kit's) | `make outline-check` |
+| frozen against release 1.2 | cells and signal wiring kept | 0 cells added, moved, removed or resized; 2 nets rerouted (the supply nets) | the same | sign-off frozen and goals |
 
 ## Closed and open
 
@@ -106,33 +111,34 @@ Closed:
   clock trees, routed, repaired after routing and written to GDS, with views
   at SS, TT and FF in `func` and `shift`; the final netlists are proved equal
   to the RTL.
-- Release 1.2: the respin top meets +8 ps at both ends of the PE input window
-  and over the whole top in sign-off, carries 68 spare cells counted apart,
-  and signs off with the tile in one clean checkout, with the release bars
-  (SIGNOFF PASS at the tile and the respin top in `make signoff` and with `--release`).
-- Releases 1.0 and 1.1 signed off and stay buildable; `signoff/pending` is
+- Release 1.3: no shape of either level's own wiring lies past its outline
+  (`make outline-check`, which fails on release 1.2), no top wire comes
+  within 20 nm of a tile shape past a tile's outline, and both levels sign
+  off with their frozen checks against release 1.2, in one clean checkout,
+  with the release bars.
+- Releases 1.0 to 1.2 signed off and stay buildable; `signoff/pending` is
   empty.
 
 Open and not checked:
-- Release 1.2's top has a DRC violation that its sign-off draw did not
-  reach: M3.S.6 (20 nm corner to corner) at (206.59, 236.93) um, between
-  the top's wire of `net62383` and a via pad of `u_tile_2` that lies
-  17 nm outside the tile's outline, found by seed 2 of `make
-  respin-drc-seeds` (seeds 1 and 3 pass). The tile's GDS has M3 via pads up
-  to 17 nm beyond its outline that its abstract clips off, so the router
-  cannot see them. A probe of the merged GDS finds exactly one top M3 wire within 20 nm
-  of such a shape in each of the respin, release 1.0 and release 1.1 (at
-  (68.20, 236.93) um by `u_tile_0` in the latter two); only the respin's was
-  judged by the deck. The fix is an ECO stage on the routed database, an
-  abstract or keep-out that shows those shapes, and a new sign-off.
-- The PE window's hold end at FF has 1.1 ps over its +8 ps target, and the
-  flow reads it 6 to 8 ps better than sign-off, so a change to the `clk`
-  sinks must be judged by sign-off. Review rows C4, C7 and C11 of the
-  respin's clock plan are proposals not taken ([design review](doc/design_review.rst)).
+- The kit's cells draw their M1 rails and V0 contacts 9 nm across the cell
+  boundary, so these reach 9 nm past the outline where rows meet the die
+  edge: at the tile's eight edge tap cells and along the top's south edge.
+  The outline check lists them as waived. A metal-only change cannot move
+  them; the floorplan setting `edge_row_inset`, tried on both levels'
+  floorplan and grid steps only, keeps a later layout's rows off those edges.
+- The top's VSS drop rose from 1.814% to 1.850% of its 1.9% share, at the
+  south row, which now reaches the grid through 32 V1 pairs where release 1.2
+  had an M2 rail (design review, O3).
+- The PE window's hold end at FF has 1.1 ps over its +8 ps target. The flow
+  reads it 6.3 ps better than sign-off, 6.4 ps of it from the two
+  extractions of the top's clock tree ([PE input window](runs/pe_window.rst)).
+  Review rows C4, C7 and C11 of the respin's clock plan are proposals not
+  taken ([design review](doc/design_review.rst)).
+- DRC is checked on samples of windows whose union was not measured as an
+  area; of the edge via stacks, 12 of the tile's 14 and 15 of the
+  top's 32 lie in a drawn window ([DRC coverage](runs/drc_coverage.rst)).
 - The gate-level hierarchy runs have no timing; no chip-level tool has read
   the shift-mode views.
-- DRC is checked on samples of windows whose union was not measured
-  ([DRC coverage](runs/drc_coverage.rst)).
 - The SRAM's timing and power views are placeholders, so figures through the
   macros are estimates.
 - The released bench is deterministic RTL simulation with reset pulses
@@ -148,37 +154,40 @@ Open and not checked:
 
 Synthesis, layout, simulation and equivalence use the tools listed in
 [tools/README.rst](tools/README.rst), with their versions and the step each
-runs. The project also needs OpenROAD and KLayout for pictures and the GDS
-merge, Verilator, rumur for the protocol models, Python 3 with pytest, and the
-`signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` is
-signed off.
+runs. The project also needs OpenROAD and KLayout for pictures, the GDS
+merge and the outline check, Verilator, rumur for the protocol models,
+Python 3 with pytest, and the `signoff` command, which is the project's
+sign-off. Only `SIGNOFF PASS` is signed off.
 
-- `make respin-flow` lays out the tile and the respin top from the RTL to
-  GDS (`build/flow/`), and `make respin-handoff` writes release 1.2's set to
-  `build/handoff_respin/`. `make flow`, `make handoff`, `make eco-flow` and
-  `make eco-handoff` do the same for releases 1.0 and 1.1.
-- `make signoff` rebuilds the tile and the respin top, runs the sign-off
+- `make edge-flow` lays out the tile and the respin top from the RTL and
+  runs release 1.3's edge stages on both (`build/flow/`), and `make
+  edge-handoff` writes release 1.3's set to `build/handoff_edge/`. `make
+  flow`, `make handoff`, `make eco-flow`, `make eco-handoff`, `make
+  respin-flow` and `make respin-handoff` do the same for releases 1.0 to 1.2.
+- `make signoff` rebuilds release 1.3's tile and top, runs the sign-off
   command on both, then the own checks; with `SIGNOFF_RECORD=1` it writes
   both configurations' figures to `runs/signoff.csv`.
-- `make respin-checks` runs the own checks on the respin top, `make
-  respin-clock-branches` (after `make respin-flat-timing`) the flat report
-  of the clock branches, the tiles' lag and the paths between the levels,
-  `make gatesim-hier` the workload and March on a top's final netlist with
-  all eight tiles as netlists, `make eco-bench` the clock-ratio cases and
-  `make eco-bench-sync` the bench with the random synchronizer model.
+- `make edge-checks` runs the own checks on release 1.3 (`make
+  respin-checks` on release 1.2's top), `make outline-check` the outline
+  check and `make outline-check-release-1-2` the same on release 1.2, where
+  it must fail, `make gatesim-hier` the workload and March on a top's final
+  netlist with all eight tiles as netlists, `make eco-bench` the clock-ratio
+  cases and `make eco-bench-sync` the bench with the random synchronizer
+  model.
 - `make bench` and `make bench-verilator` run the bench, `make model` the
   protocol models (outside CI), `make record-pictures` and `make
-  respin-pictures` the small layout pictures in `runs/`, and `make drc-seeds`
-  and `make respin-drc-seeds` further draws of the sign-off DRC windows.
+  respin-pictures` the small layout pictures in `runs/`, and `make
+  drc-seeds`, `make respin-drc-seeds` and `make edge-drc-seeds` further draws
+  of the sign-off DRC windows.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs four groups side by side and ends with one line of passed and
+needs. It runs groups side by side and ends with one line of passed and
 failed steps: the lock comparison, the models' tests, the reset checks and
 the ECO's benches; the top's design, bench, mutant and coverage checks; the
-tile's design, bench and mutant checks; and the flow of every level through
-GDS with its results, floorplan, scan and equivalence checks, the respin's
-gate-level hierarchy runs and the early sign-off checks.
-On fresh clones of `64822e7` and of `cc57437` with an empty `HOME`, `.ci/run`
-passes 27 of 27 steps in 29 and 31 minutes, beside other runs
-([release 1.2 record, CI](runs/signoff_release_1_2.rst)); later commits add
-the make target `respin-drc-seeds`, a GDS probe script and documents.
+tile's design, bench and mutant checks; the hand-off set's layouts (the tile,
+release 1.2's top and release 1.3's edge stages) with their flow results,
+the outline check before and after, the floorplan, scan and equivalence
+checks and the gate-level hierarchy runs; and sign-off's early checks on the
+placed tile and top. It leaves the sign-off runs, flat timing, the IR sum,
+the read-back of the views and the clock branches to `make signoff`, and
+builds no layout of releases 1.0 and 1.1. CI_LINE
