@@ -15,7 +15,7 @@ and `integration.rst` (the block as chip integration sees it).
 
 ## Releases
 
-**Release 1.3 is the hand-off, commit `dc8e2c4`.** It is release 1.2's
+**Release 1.3 is the hand-off, commit `34a6d5e`.** It is release 1.2's
 tile and top with the supply shapes at their die edges drawn again inside
 the outline, by a metal-only ECO on both routed layouts (plan, Shapes inside
 the outline). In releases 1.0 to 1.2 the grid's edge rails, V1 arrays and
@@ -62,7 +62,12 @@ that release as it was.
 ## Targets and results
 
 Every figure below comes from release 1.3's `make signoff` on a clean
-checkout of `dc8e2c4` ([check lines](runs/reports/release_1_3_signoff.txt)):
+checkout of `dc8e2c4`, whose layouts and sign-off inputs are `34a6d5e`'s
+([check lines](runs/reports/release_1_3_signoff.txt)). Its top sign-off run
+was stopped by the machine running out of memory, and ran again alone in the
+same checkout at `34a6d5e`, with the IR sum and the release 1.2 outline demo
+that depend on it or could not run ([release 1.3
+record](runs/signoff_release_1_3.rst)):
 the flow's reports, the sign-off runs of the tile and of the top, and `make
 edge-flat-timing`, `edge-clock-branches`, `edge-check-targets`,
 `edge-ir-sum`, `edge-scan-shift`, `eco-bench` and `eco-bench-sync` in it. PE
@@ -113,9 +118,10 @@ Closed:
   to the RTL.
 - Release 1.3: no shape of either level's own wiring lies past its outline
   (`make outline-check`, which fails on release 1.2), no top wire comes
-  within 20 nm of a tile shape past a tile's outline, and both levels sign
-  off with their frozen checks against release 1.2, in one clean checkout,
-  with the release bars.
+  within 20 nm of a tile shape past a tile's outline, and both levels give
+  SIGNOFF PASS with their frozen checks against release 1.2 in one clean
+  checkout, in `make signoff` (the top's run repeated after running out of
+  memory) and with `--release`.
 - Releases 1.0 to 1.2 signed off and stay buildable; `signoff/pending` is
   empty.
 
@@ -190,4 +196,8 @@ the outline check before and after, the floorplan, scan and equivalence
 checks and the gate-level hierarchy runs; and sign-off's early checks on the
 placed tile and top. It leaves the sign-off runs, flat timing, the IR sum,
 the read-back of the views and the clock branches to `make signoff`, and
-builds no layout of releases 1.0 and 1.1. CI_LINE
+builds no layout of releases 1.0 and 1.1. On a fresh clone of `5b509ad`
+with an empty `HOME`, `.ci/run` passed 29 of 29 steps in 14 minutes, beside
+a sign-off run, with the same final DEFs of both levels as the release
+checkout ([release 1.3 record](runs/signoff_release_1_3.rst)); later commits
+add documents only.
