@@ -4,6 +4,12 @@
 `define CHILD_DEPTH_ENTRIES 30
 `endif
 
+// Release 1.4's power change: each group of a child's entries takes the fill word through gates
+// opened by its own write. Unset, the RTL builds releases 1.0 to 1.3.
+`ifndef BUFFET_FILL_GATING
+`define BUFFET_FILL_GATING 0
+`endif
+
 package buffet_pkg;
 
   // CHILD BUFFET
@@ -11,6 +17,7 @@ package buffet_pkg;
   localparam int PE_CREDITS = 4;                      // per register file
   localparam int REGISTER_FILES = 4;                  // per PE row
   localparam int OFFSET_BITS = 5;
+  localparam bit FILL_GATING = 1'(`BUFFET_FILL_GATING);  // fill word gated per group of entries
 
   // PARENT AND HIERARCHY
   localparam int LINES = 1024;

@@ -130,8 +130,32 @@ module child_buffet
     end
   end
 
+  // FILL WORD OF EACH GROUP
+  // Entries stand in groups of GROUP_ENTRIES, which the read mux shares. With FILL_GATING, a
+  // group's entries take the fill word through AND gates that only the group's own write opens,
+  // so the data pins of the entries that are not written stay still. An entry is clocked only
+  // when it is written, and its group's gates are then open, so every entry stores the same word.
+  localparam int GROUPS = (DEPTH + GROUP_ENTRIES - 1) / GROUP_ENTRIES;
+
+  logic [GROUPS-1:0][WORD_BITS-1:0] group_fill;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_fill_group
+    localparam int FIRST = group * GROUP_ENTRIES;
+    localparam int COUNT = (DEPTH - FIRST < GROUP_ENTRIES) ? DEPTH - FIRST : GROUP_ENTRIES;
+
+    if (FILL_GATING) begin : g_gated
+      logic group_write;
+
+      assign group_write = fill_valid & (|tail[FIRST +: COUNT]);
+      assign group_fill[group] = fill_data & {WORD_BITS{group_write}};
+    end else begin : g_open
+      assign group_fill[group] = fill_data;
+    end
+  end
+
   // ENTRY ARRAY
   logic [DEPTH-1:0][WORD_BITS-1:0] entries;
+  logic [DEPTH-1:0][WORD_BITS-1:0] entry_fill;   // each entry's data pins
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic                 gated_clk;
@@ -144,8 +168,10 @@ module child_buffet
       .gated_clk   (gated_clk)
     );
 
+    assign entry_fill[entry] = group_fill[entry / GROUP_ENTRIES];
+
     always_ff @(posedge gated_clk) begin
-      word <= fill_data;
+      word <= entry_fill[entry];
     end
 
     assign entries[entry] = word;
@@ -154,8 +180,6 @@ module child_buffet
   // DISTRIBUTED READ MUX
   // Each group ORs its own entries beside them, so only the partial words run
   // down the column to the output register.
-  localparam int GROUPS = (DEPTH + GROUP_ENTRIES - 1) / GROUP_ENTRIES;
-
   logic [GROUPS-1:0][WORD_BITS-1:0] partial;
   logic [WORD_BITS-1:0]             read_word;
 
