@@ -14,6 +14,7 @@ include flow/views.mk
 include flow/respin.mk
 include flow/edge.mk
 include flow/outline.mk
+include flow/lp.mk
 
 PYTHON ?= python3
 LEVELS := buffet_tile operand_buffet

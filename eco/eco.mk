@@ -178,7 +178,8 @@ eco-scan-shift:
 
 eco-reset-xcheck:
 	@mkdir -p $(ECO_CHECKS)/reset
-	@$(PYTHON) scripts/reset_xcheck.py rtl $(ECO_CHECKS)/reset/files.f --rtl-dir $(ECO_SRC)/rtl
+	@$(PYTHON) scripts/reset_xcheck.py rtl $(ECO_CHECKS)/reset/files.f --rtl-dir $(ECO_SRC)/rtl \
+		$(addprefix --define ,$(ECO_DEFINES))
 	$(call reset_xcheck_run,$(ECO_CHECKS)/reset,eco-reset-xcheck,,$(call simulate,$(ECO_CHECKS)/reset/files.f,reset_xcheck_tb))
 
 eco-reset-xcheck-gates:
@@ -218,7 +219,9 @@ eco-pe-report:
 ECO_BENCH := $(ECO_ROOT)/bench
 ECO_RATIOS := 0.5 1 7.25 stopped close
 ECO_RELEASED_FAILS := 0.5 1 close
-eco_bench_files = $(addprefix $(ECO_SRC)/$(1)/,$(notdir $(ECO_DESIGN_FILES))) \
+# ECO_DEFINES (NAME=VALUE words) reach the RTL of every run, as a later release's design file sets them
+ECO_DEFINES ?=
+eco_bench_files = $(addprefix +define+,$(ECO_DEFINES)) $(addprefix $(ECO_SRC)/$(1)/,$(notdir $(ECO_DESIGN_FILES))) \
 	$(filter-out $(addprefix $(ECO_SRC)/,$(ECO_DESIGN_FILES)),$(sort $(wildcard $(ECO_SRC)/sim/*.sv))) \
 	$(ECO_SRC)/tb/operand_buffet_tb.sv
 

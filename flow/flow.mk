@@ -32,7 +32,7 @@ flow_scripts_scan = flow/scan_swap.tcl
 flow_scripts_place = flow/place.tcl flow/scan_stitch.tcl $(flow_place_more_$(1))
 flow_scripts_cts = flow/cts.tcl $(wildcard flow/$(1)/clock_tree.tcl) $(flow_clock_tree_$(1))
 flow_scripts_route = flow/route.tcl
-flow_scripts_eco = flow/eco.tcl
+flow_scripts_eco = $(or $(flow_eco_scripts_$(1)),flow/eco.tcl)
 flow_scripts_final = flow/final.tcl
 
 # Database each stage starts from

@@ -30,7 +30,8 @@ def rtl_list(args):
     files = design_files()
     if args.rtl_dir:
         files = [str(pathlib.Path(args.rtl_dir) / pathlib.Path(name).name) for name in files]
-    write_list(args.out, files + MODELS + [BENCH])
+    defines = [f"+define+{define}" for define in args.define]
+    write_list(args.out, defines + files + MODELS + [BENCH])
 
 
 def broken_copy(args):
@@ -99,6 +100,7 @@ def main():
     command = commands.add_parser("rtl")
     command.add_argument("out")
     command.add_argument("--rtl-dir")
+    command.add_argument("--define", action="append", default=[], help="NAME=VALUE for the RTL, repeated")
     command.set_defaults(run=rtl_list)
 
     command = commands.add_parser("broken")

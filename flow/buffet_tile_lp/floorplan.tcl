@@ -1,0 +1,1 @@
+../buffet_tile/floorplan.tcl

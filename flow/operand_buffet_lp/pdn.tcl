@@ -1,0 +1,1 @@
+../operand_buffet_respin/pdn.tcl
