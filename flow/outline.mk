@@ -20,7 +20,7 @@ define outline_python
 @mkdir -p $(OUTLINE_ROOT)
 endef
 
-.PHONY: outline-check outline-check-release-1-2
+.PHONY: outline-check outline-check-release-1-2 outline-check-lp outline-check-lp-demo
 
 # Release 1.3's tile and top
 outline-check: $(call outline_inputs,buffet_tile_edge,buffet_tile) $(call outline_inputs,operand_buffet_edge,operand_buffet)
@@ -43,4 +43,23 @@ outline-check-release-1-2: $(call outline_inputs,buffet_tile,buffet_tile) $(call
 	$(call expect_fail,operand_buffet_respin,operand_buffet M3: 32 own pieces beyond the outline,\
 		$(call outline_check,operand_buffet_respin,operand_buffet,$(OUTLINE_TOP_LAYERS))) \
 	$(call outline_summary,operand_buffet_respin) \
+	exit $$status
+
+# Release 1.4's tile and top, whose rows stay off the north and south edges: no piece may lie past
+# either outline, a kit cell's included
+outline-check-lp: $(call outline_inputs,buffet_tile_lp,buffet_tile) $(call outline_inputs,operand_buffet_lp,operand_buffet)
+	$(outline_python)
+	@status=0; \
+	$(call outline_check,buffet_tile_lp,buffet_tile,$(OUTLINE_TILE_LAYERS)) --no-waiver || status=1; \
+	$(call outline_check,operand_buffet_lp,operand_buffet,$(OUTLINE_TOP_LAYERS)) --no-waiver || status=1; \
+	exit $$status
+
+# The same check on release 1.3's tile, whose edge tap cells draw their rails 9 nm past the
+# outline: with the waiver off it must fail
+outline-check-lp-demo: DEMO_ROOT := $(OUTLINE_ROOT)
+outline-check-lp-demo: $(call outline_inputs,buffet_tile_edge,buffet_tile)
+	$(outline_python)
+	@status=0; \
+	$(call expect_fail,buffet_tile_edge_no_waiver,the waiver is off,\
+		$(call outline_check,buffet_tile_edge,buffet_tile,$(OUTLINE_TILE_LAYERS)) --no-waiver) \
 	exit $$status

@@ -501,6 +501,10 @@ def judge(args, lines):
         lines.append(f"OUTLINE FAIL {args.cell}: {own_total} own pieces beyond the outline, "
                      f"{kit_total} kit pieces not waived")
         return 1
+    if args.no_waiver and sum(waived.values()):
+        lines.append(f"FAIL {args.cell}: {sum(waived.values())} kit cell pieces beyond the outline, and the waiver is off")
+        lines.append(f"OUTLINE FAIL {args.cell}: kit cell pieces beyond the outline with the waiver off")
+        return 1
     lines.append(f"OUTLINE PASS {args.cell}")
     return 0
 
@@ -514,6 +518,8 @@ def main():
     parser.add_argument("--tech", required=True, help="the level's KLayout technology file, for the LEF list")
     parser.add_argument("--layers", default=",".join(LAYERS), help="comma-separated, e.g. M1,M2,V1")
     parser.add_argument("--report", help="also write the output here")
+    parser.add_argument("--no-waiver", action="store_true",
+                        help="fail on the kit cells' pieces too, for a layout whose rows stay off the edges")
     args = parser.parse_args()
 
     lines = []
