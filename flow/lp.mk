@@ -147,3 +147,12 @@ lp-eco-bench-sync:
 	$(MAKE) --no-print-directory eco-bench-sync ECO_DEFINES=$(LP_DEFINES) ECO_SYNC=build/lp/eco_sync
 lp-checks: $(addprefix lp-,$(LP_CHECKS:eco-%=%)) lp-gates lp-scan-shift-tile lp-equiv-tile lp-floorplan-check \
 	lp-eco-bench lp-eco-bench-sync
+
+# PE INPUT WINDOW
+# The tiles' PE pins at the top, one corner a session. PE_PARASITICS and PE_REFERENCE, a sign-off
+# run's folder, align the report to that run.
+.PHONY: lp-pe-report
+lp-pe-report: $(LP_TOP_FLOW)/final.odb
+	$(foreach mode,func shift,$(foreach corner,slow fast,FLOW_MODE=$(mode) $(call flow_env,$(LP_TOP),$<,$(corner)) \
+		FLOW_ROOT=$(LP_BLOCKS) $(call layout,flow/pe_report.tcl,$(LP_TOP_FLOW)/pe_report_$(mode)_$(corner).log) &&)) true
+	@grep -h "^PE_REPORT\|^PE_WINDOW" $(LP_TOP_FLOW)/pe_report_*.log
