@@ -38,10 +38,9 @@ early: flow
 	signoff run signoff/operand_buffet.toml --early build/flow/operand_buffet/place.def --out build/signoff/early_operand_buffet
 
 # SIGN-OFF
-# Rebuilds release 1.3's tile and top to GDS and the hand-off views, from the tile and the respin
-# top of release 1.2, then runs the sign-off command on both and the project's own checks. Its
-# failures are the next work.
-signoff: edge-handoff
+# Builds release 1.4's tile and top to GDS and the hand-off views, then runs the sign-off command
+# on both and the project's own checks. Its failures are the next work.
+signoff: lp-handoff
 	scripts/signoff_all.sh
 
 # DRC SAMPLES

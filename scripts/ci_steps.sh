@@ -29,58 +29,59 @@ step() {
 
 # Steps that share nothing run on their own; signoff runs take 4 cores each
 top_function() {
-  step top design-bench-top signoff run signoff/operand_buffet.toml --only lock,design,bench -j 4 --out build/signoff/ci_operand_buffet
-  step top mutants-top signoff run signoff/operand_buffet.toml --only mutants -j 4 --out build/signoff/ci_mutants_top
-  step top coverage-top signoff run signoff/operand_buffet.toml --only coverage -j 4 --out build/signoff/ci_coverage_top
+  step top design-bench-top signoff run signoff/operand_buffet_lp.toml --only lock,design,bench -j 4 --out build/signoff/ci_operand_buffet
+  step top mutants-top signoff run signoff/operand_buffet_lp.toml --only mutants -j 4 --out build/signoff/ci_mutants_top
+  step top coverage-top signoff run signoff/operand_buffet_lp.toml --only coverage -j 4 --out build/signoff/ci_coverage_top
 }
 
 tile_function() {
-  step tile design-bench-tile signoff run signoff/buffet_tile.toml --only lock,design,bench -j 4 --out build/signoff/ci_buffet_tile
-  step tile mutants-tile signoff run signoff/buffet_tile.toml --only mutants -j 4 --out build/signoff/ci_mutants_tile
+  step tile design-bench-tile signoff run signoff/buffet_tile_lp.toml --only lock,design,bench -j 4 --out build/signoff/ci_buffet_tile
+  step tile mutants-tile signoff run signoff/buffet_tile_lp.toml --only mutants -j 4 --out build/signoff/ci_mutants_tile
 }
 
 small_checks() {
   step small eco-sources make eco-sources
   step small lock signoff lock
   step small model-tests python3 -m pytest -q -p no:cacheprovider tests/test_model.py
-  step small reset-xcheck make reset-xcheck
+  step small reset-xcheck make lp-reset-xcheck
   step small reset-xcheck-demo make reset-xcheck-demo
   step small bench-depth12 signoff run signoff/operand_buffet_depth12.toml --only lock,design,bench -j 2 --out build/signoff/ci_depth12
-  step small eco-bench make eco-bench
-  step small eco-bench-sync make eco-bench-sync
-  step small design-bench-eco signoff run signoff/operand_buffet_eco.toml --only lock,design,bench -j 2 --out build/signoff/ci_eco
+  step small eco-bench make lp-eco-bench
+  step small eco-bench-sync make lp-eco-bench-sync
+  step small port-traces make lp-port-traces
+  step small port-traces-demo make lp-port-traces-demo
+  step small fill-gate make lp-fill-gate
+  step small fill-gate-demo make lp-fill-gate-demo
 }
 
-# The hand-off set's layouts: the tile, release 1.2's respin top and release 1.3's edge stages.
-# Sign-off's early runs start as soon as their placed layout is there.
+# The hand-off set's layouts: release 1.4's tile and top. Sign-off's early runs start as soon as
+# their placed layout is there. Release 1.2's layouts, which the outline check must fail, follow.
 early() {
   while [ ! -e "$(dirname "$2")/cts.stamp" ] && [ ! -e "$log_dir/layout.stopped" ]; do sleep 10; done
   step "early_$1" "early-$1" signoff run "$3" --early "$2" -j 2 --out "build/signoff/ci_early_$1"
 }
 
 layout() {
-  step layout flow-tile make flow-buffet_tile-final flow-views
-  step layout respin-flow make respin-flow respin-views
-  step layout edge-layout make edge-layout
-  step layout flow-results python3 scripts/check_flow.py --level buffet_tile --level operand_buffet_respin \
-    --level buffet_tile_edge:edge_eco.log --level operand_buffet_edge:edge_eco.log
-  step layout outline-check make outline-check
+  step layout lp-tile make lp-tile
+  step layout lp-top make lp-top
+  step layout flow-results python3 scripts/check_flow.py --level buffet_tile_lp --level operand_buffet_lp
+  step layout outline-check make outline-check-lp
+  step layout floorplan-check make lp-floorplan-check
+  step layout scan-shift make lp-scan-shift-tile lp-scan-shift
+  step layout equiv-tile make lp-equiv-tile
+  step layout equiv make lp-equiv
+  step layout gates make lp-gates
+  step layout outline-check-demo make outline-check-lp-demo
   step layout outline-check-release-1-2 make outline-check-release-1-2
-  step layout floorplan-check make respin-floorplan-check
-  step layout scan-shift make edge-scan-shift-tile edge-scan-shift
   step layout scan-shift-demo make scan-shift-demo
-  step layout equiv-tile make equiv-tile
-  step layout respin-equiv make respin-equiv
-  step layout edge-equiv make edge-equiv
-  step layout edge-gates make edge-gates
 }
 
 top_function &
 tile_function &
 small_checks &
 layout &
-early tile build/flow/buffet_tile/place.def signoff/buffet_tile.toml &
-early top build/flow/operand_buffet_respin/place.def signoff/operand_buffet_respin.toml &
+early tile build/flow/buffet_tile_lp/place.def signoff/buffet_tile_lp.toml &
+early top build/flow/operand_buffet_lp/place.def signoff/operand_buffet_lp.toml &
 wait
 
 passed=0
