@@ -15,6 +15,7 @@ include flow/respin.mk
 include flow/edge.mk
 include flow/outline.mk
 include flow/lp.mk
+include tb/lp_checks.mk
 
 PYTHON ?= python3
 LEVELS := buffet_tile operand_buffet
