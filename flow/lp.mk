@@ -156,3 +156,9 @@ lp-pe-report: $(LP_TOP_FLOW)/final.odb
 	$(foreach mode,func shift,$(foreach corner,slow fast,FLOW_MODE=$(mode) $(call flow_env,$(LP_TOP),$<,$(corner)) \
 		FLOW_ROOT=$(LP_BLOCKS) $(call layout,flow/pe_report.tcl,$(LP_TOP_FLOW)/pe_report_$(mode)_$(corner).log) &&)) true
 	@grep -h "^PE_REPORT\|^PE_WINDOW" $(LP_TOP_FLOW)/pe_report_*.log
+
+# SUPPLY SOURCES
+# The tile's feed points where the top's M7 crosses its M6 straps, which the rows' inset moves up
+.PHONY: lp-signoff-sources
+lp-signoff-sources: $(LP_TILE_FLOW)/final.odb $(LP_TOP_FLOW)/final.odb
+	$(PYTHON) flow/tile_sources.py $(LP_TILE_FLOW)/final.def $(LP_TOP_FLOW)/final.def > signoff/buffet_tile_lp_power.toml

@@ -1,4 +1,4 @@
-include = ["signoff/buffet_tile.limits.toml", "signoff/buffet_tile_power.toml"]
+include = ["signoff/buffet_tile.limits.toml", "signoff/buffet_tile_lp_power.toml"]
 design = "designs/buffet_tile_lp.json"
 
 [vars]
