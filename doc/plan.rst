@@ -866,6 +866,103 @@ last rows, and left no supply shape or supply pin past the die, M9 included.
 No layout has been placed or routed with it, so the metal-only stage stays
 the way to fix a routed layout.
 
+Power recovery
+--------------
+
+At the workload (the specification's peak: random operands, every drain
+broadcast, every row reading), sign-off's power check gave release 1.3
+12.31 mW a tile and 192.50 mW for the top. Chip integration places 64 copies
+of the block, so release 1.4 aims at 10.5 mW a tile and 180.0 mW for the top,
+with every other target kept. Both are goals on sign-off's ``power_mw`` in
+the release 1.4 configurations, from the same workload run, window and
+``power.macro_mw`` as release 1.3. ``runs/power_breakdown.rst`` breaks both
+levels down by what the cells do (``scripts/power_breakdown.py`` on the power
+check's instance table and the routed DEF).
+
+Release 1.3's tile, from its release run:
+
+============================  =======  ========  =====
+row                           cells    mW        share
+============================  =======  ========  =====
+entry flops                   7,680    3.412     27.7%
+clock network                 825      2.026     16.5%
+pipeline and control flops    942      1.722     14.0%
+fill-bus buffers              346      1.224     9.9%
+output registers              256      0.982     8.0%
+fill registers                256      0.835     6.8%
+other repair buffers          1,078    0.736     6.0%
+hold buffers                  5,226    0.594     4.8%
+read mux                      3,328    0.444     3.6%
+control logic, port buffers   4,866    0.259     2.1%
+clock gates                   120      0.077     0.6%
+============================  =======  ========  =====
+
+The top's 192.50 mW are its instance table (70.02 mW), the eight tiles at
+their own run's 12.31 mW (98.48 mW) and ``power.macro_mw`` of the eight
+SRAMs (3.0 mW each, 24.0 mW). The instance table holds the SRAMs at what
+their Liberty gives (34.01 mW, about 4.25 mW each), so the top's own cells
+take 36.01 mW. Neither 70.02 mW nor 35.5 mW counts the 3 mW of each SRAM.
+The release 1.2 record's "own cells take 70.02 mW" counts the SRAMs'
+Liberty power with the cells and is corrected there; the 35.5 mW of the
+static IR record is the own cells alone.
+
+Fill word gated per group
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Cause: the row "entry flops". Each entry is clocked only in the cycle that
+  writes it, but its 64 data pins follow the fill word in every cycle. Their
+  internal power is 3.33 mW of the row, for 7,680 flops that each store a
+  word once in 30 fills.
+* Change: the entries stand in the read mux's groups of
+  ``GROUP_ENTRIES`` = 6. Each group takes the fill word through AND gates
+  opened by its own write, ``fill_valid`` with the tail bit of one of its
+  entries (``BUFFET_FILL_GATING`` in ``rtl/buffet_pkg.sv``, set by the release
+  1.4 design files). An entry is clocked only when ``fill_valid`` and its own
+  tail bit are high, so its group's gates are open whenever it stores.
+* Estimated saving: with a fill in every cycle the tail stays six cycles in a
+  group, so a group's data pins change in at most 7 of 30 cycles, and about
+  three quarters of the 3.33 mW go (2.5 mW). The gates take some 0.2 mW, and
+  the fill bus drives one gate input a group in place of six data pins, which
+  lightens the fill-bus buffers and fill registers (2.06 mW together). We
+  expected about 9.8 mW a tile and, with the tiles alone, about 173 mW for the
+  top.
+* Cost: 1,280 gates a tile (synthesis maps them as 1,310 NOR2 on the
+  inverted word, 763 cells and 92 um2 more in all). The outline holds, as the
+  scan-counted cell area (4,455.5 um2) stays below the 4,557 um2 that 70 x
+  105 um takes at 62%. The gate stands on the path from the fill register to
+  the entries, which is register to register inside the tile with some
+  400 ps to spare. The fill port's input budget (port to fill register), the
+  entry clock gates' enables and the read path to the PE ports keep their
+  logic. The PE input paths are placed and routed again with the rest, and
+  the tile's ECO stage pads their short branches for hold
+  (``flow/hold_branches.tcl``).
+* What stays equal: every port, cycle for cycle, as no register, state or
+  clock changes (checked by comparing the bench's port traces on both RTLs
+  in every run); throughput and the three latencies; scan, since shift
+  selects the scan input and the gate lies only on the data input; BIST,
+  which is at the top; the resets, as entries have none.
+* Seen that it works: the bench counts the data-pin changes of entries whose
+  group was not written in the cycle or the one before, which must stay at 0.
+
+Other rows
+~~~~~~~~~~
+
+* Output registers (0.98 mW): ``pe_data`` loads the read word in every cycle
+  and reads as zero between reads. Holding it would change the port, and at
+  the workload every row reads in every cycle. Not taken.
+* Fill registers (0.84 mW): they load in every cycle. Gating them with
+  ``fill_valid`` saves only in cycles without a fill, and the tile cannot
+  see the workload's fill rate ahead. Not taken while the first change meets
+  the target.
+* Clock network (2.03 mW): the entries are already gated, one gate an entry.
+  The rest clocks registers that change in every cycle at the workload.
+* Hold buffers (0.59 mW): the gate adds delay on the fill path, which needs
+  fewer of them.
+* Top: the tiles take 98.5 mW, so the tile's change alone brings the top
+  under 180.0 mW. The top's own rows (clock network 6.64 mW, repeaters to
+  the tiles' ``fill_data`` 6.35 mW, other repair buffers 5.11 mW) are not
+  changed in release 1.4.
+
 Timing budgets
 --------------
 
