@@ -142,8 +142,10 @@ coverage, mutants, faults, power, ir, grid, routing, drc and lvs. Two fail:
   written by a run with ``--record``.
 
 With ``levels`` failing, the power figure (94.0 mW) leaves out the tiles'.
-The top's own cells, read from the power check's per-instance table at the
-workload, come to 70.02 mW on n7 against 69.51 mW on release 1.1's ECO top
+The power check's per-instance table of the top, which holds the eight SRAMs'
+Liberty power (about 34 mW) beside the top's own cells (plan, Power
+recovery), comes to 70.02 mW at the workload on n7 against 69.51 mW on
+release 1.1's ECO top
 (its frozen-layers run), of which the top's clock buffers take 6.59 mW
 against 6.00 mW and the clock gates 0.53 against 0.52 mW. The 0.59 mW more
 is the longer chain and the SLVT buffers' leakage. The spare cells take

@@ -71,7 +71,9 @@ die area               7,350.4 um2         122,488.8 um2
 The PE figures are the worst of the 352 PE input endpoints in the top's
 per-endpoint timing tables (``timing/MODE/CORNER/sta.tsv``). In ``shift``
 setup at SS is +6,577 ps on those endpoints and +6,105 ps over the top. The
-top's own cells take 70.02 mW at the workload, of which its clock buffers
+top's instance table holds 70.02 mW at the workload, the eight SRAMs' Liberty
+power (about 34 mW) with its own cells (about 36 mW; corrected in the plan,
+Power recovery), of which its clock buffers
 take 6.59 mW and its clock gates 0.53 mW, and the 68 spare cells 0.04 uW
 (the power check's per-instance table), the same as on run n7.
 
