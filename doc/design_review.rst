@@ -782,3 +782,103 @@ higher were not checked that way.
        west edge, stripes apart, stops the stage.
      - Read only. No database with a rail past the east or west edge was
        built.
+
+Power recovery
+--------------
+
+The plan for release 1.4 (plan, Power recovery) and the fill gating in
+``rtl/child_buffet.sv`` were read against the requirements, with the
+release 1.4 sign-off reports as they stood during the recorded runs. The
+reading found no way for a port to change cycle for cycle: every entry whose
+clock gate opens has its group's gates open, for any ``tail`` and
+``fill_valid``. Scan shift, the clock gates' test enable, the resets, BIST and
+X after reset are unaffected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The new tile's PE decode keeps 0.5 ps of setup at SS (release 1.3:
+       13.1 ps), under hold buffers at its pins and before its flops, so the
+       top's PE window is 21 to 22 ps wide per tile. The top's recorded run
+       fails hold at FF by 2.4 ps from ``pe_rd_offset[131]`` to
+       ``u_tile_6/pe_rd_offset[11]`` (8 endpoints, tiles 2 and 6), with PE
+       setup +19.2 ps at SS.
+     - serious
+     - Not fixed in this layout. A shift of the top's register tree trades
+       setup for hold at about 1.5 to 1.8 ps a ps and cannot give both ends
+       8 ps at tile 6. The tile needs its PE decode's setup back, which the
+       branch padding (``flow/hold_branches.tcl``) only began: its hold
+       buffers at the pins and before the flops still stand on the long paths.
+     - The top's sign-off slack check (``signoff/pending`` lists the miss),
+       ``make lp-pe-report`` aligned to that run
+   * - P2
+     - Power comes from a run without cell delays. Where a group's gates close
+       or open, the fill word and the enable reach the gates at different
+       times, so the six entries' data pins can glitch, up to about 0.56 mW a
+       tile if every such edge glitched fully.
+     - moderate
+     - Measured only at zero delay. A timed run of the workload window on the
+       routed tile with its delays would bound it; the target keeps 0.9 mW.
+     - Not run; listed open
+   * - P3
+     - Sign-off counts each SRAM twice: at its Liberty's power inside the
+       instance table (34 mW for eight) and at ``power.macro_mw`` (24 mW),
+       where the requirements take each SRAM at 3 mW. Counted that way the
+       top comes to 136.0 mW (release 1.3: 158.5 mW).
+     - moderate
+     - The release keeps the power check's own sum, as release 1.3 did, so
+       that before and after compare. Both sums are in the power record.
+     - ``runs/power_breakdown.rst``
+   * - P4
+     - "Every port unchanged" rests on simulation at depth 30: the gated RTL
+       never runs at depth 12 or at a depth with a short last group.
+     - moderate
+     - The port traces cover depth 30, the built depth. No proof of the two
+       RTLs' equality was made.
+     - ``make lp-port-traces``; other depths not run
+   * - P5
+     - The toggle monitor excuses every change in the cycle after a group's
+       last write, so a gate that closes one cycle late passes it and the
+       bench.
+     - minor
+     - Not changed. The monitor bounds changes; a check of values (zero
+       outside a written group) would catch it.
+     - Not covered; listed
+   * - P6
+     - The plan compared synthesis area with 62% of the full die, where the
+       rows' inset leaves a core of 7,312.6 um2 (62%: 4,533.8 um2). Placed
+       utilization is 63.6%, and the tile's wire grew from 145,591 to
+       155,153 um.
+     - minor
+     - The release record states utilization on the placed core and the wire
+       length.
+     - ``make lp-floorplan-check`` (63.6% against 62% within 5%)
+   * - P7
+     - The plan gave no figures for the new paths: ``row_fill_valid`` to 120
+       clock gates and 20 group gates, and the hold path from ``tail`` and
+       ``fill_valid`` through a group gate to an entry.
+     - minor
+     - Both lie off the worst paths of the tile's sign-off (setup +0.5 ps and
+       hold +2.9 ps, both on PE inputs).
+     - The tile's sign-off slack check
+   * - P8
+     - Stuck-at-1 on a group's enable cannot be seen by any test, as a
+       clocked entry always has its gates open: about 1,300 sites a tile.
+     - minor
+     - None in the RTL. The integration notes name these faults as
+       redundant by design.
+     - Integration, Test
+   * - P9
+     - The plan cited a power record that did not exist and gave expected
+       figures only.
+     - minor
+     - ``runs/power_breakdown.rst`` and the release 1.4 record give the
+       measured figures.
+     - Both records

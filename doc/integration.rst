@@ -226,6 +226,12 @@ domain. In the shift constraints ``scan_en`` is held high. In ``func``
 it a whole shift cycle (10 ns) before the next active edge. The top bounds
 it to 5 ns from the pin, of which the tile takes at most 2 ns.
 
+From release 1.4 each group of six entries in a child takes the fill word
+through AND gates opened by the group's own write. A clocked entry always has
+its group's gates open, so a stuck-at-1 fault on a group's enable or on one
+gate's enable input changes no captured value: about 1,300 such sites a tile
+are redundant by design and cost only power.
+
 Spare cells
 -----------
 
