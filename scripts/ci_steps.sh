@@ -40,7 +40,6 @@ tile_function() {
 }
 
 small_checks() {
-  step small eco-sources make eco-sources
   step small lock signoff lock
   step small model-tests python3 -m pytest -q -p no:cacheprovider tests/test_model.py
   step small reset-xcheck make lp-reset-xcheck
@@ -75,6 +74,10 @@ layout() {
   step layout outline-check-release-1-2 make outline-check-release-1-2
   step layout scan-shift-demo make scan-shift-demo
 }
+
+# The patched sources come first: release 1.4's design files, its synthesis and its benches read
+# them, and two groups that made them at once would patch one copy twice
+step small eco-sources make eco-sources
 
 top_function &
 tile_function &
