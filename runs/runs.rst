@@ -73,6 +73,9 @@ x1        buffet_tile     edge           +0.2    0         +4.1    --        0  
 x1        operand_buffet  edge           +16.9   0         +12.7   --        0          78,648 um2
 x2        buffet_tile     edge           +0.2    0         +4.1    --        0          5,133 um2
 x2        operand_buffet  edge           +16.9   0         +12.7   --        0          78,648 um2
+p1        buffet_tile     final          -7.5    0         -15.6   0         0          5,002 um2
+p2        buffet_tile     final          -7.5    0         -1.7    0         0          5,007 um2
+p2        operand_buffet  final          +11.8   0         +7.3    0         0          78,603 um2
 ========  ==============  =============  ======  ========  ======  ========  =========  ===========
 
 The top's area includes the eight macros and the eight tiles. Records of the
@@ -103,6 +106,20 @@ the signal nets near them (two at the tile, none at the top). x1 put each new
 V1 pair in a 36 nm M2 pad, which broke the kit's V1.M2.AUX.2 at every cut
 (design review, O1). x2 keeps VIA23's 18 nm M2 and is released. Neither moved
 a timing figure of the flow's reports.
+
+p1 and p2 are release 1.4's layouts from the fill-gated RTL (``flow/lp.mk``),
+both levels placed and routed again with their rows one row off the north and
+south edges. p1 is the tile without the hold repair on branches: sign-off's
+slack check failed its PE inputs' hold at FF by 15.8 ps (setup +2.1 ps). p2
+adds ``flow/hold_branches.tcl`` to the tile's ECO stage (66 buffers on the PE
+inputs' short branches) and is the recorded run of both levels, built from
+the flow's files of ``1429590``, which later commits leave unchanged:
+sign-off reads the tile at +0.5 ps setup and +2.9 ps hold, and the flow's
+own extraction the figures in the table (``signoff/pending``). Trials of the
+branch repair that took hold buffers off the ports first, let hold take setup
+slack, or built the tile's tree with 20 um between buffers all left more
+misses in the flow's reports and were dropped (working folders not kept).
+``release_1_4.rst`` records the runs.
 
 The releases are recorded in ``signoff_release.rst``,
 ``signoff_release_1_1.rst``, ``signoff_release_1_2.rst`` and

@@ -11,9 +11,26 @@ clocking, spare cells, power), `interface.rst` (ports, registers, concurrent
 requests, resets), `design_review.rst` (review findings and the test of each)
 and `integration.rst` (the block as chip integration sees it).
 
-<img src="runs/operand_buffet_edge_final.jpg" alt="Routed top level of release 1.3" width="450">
+<img src="runs/operand_buffet_lp_final.jpg" alt="Routed top level of release 1.4" width="450">
 
 ## Releases
+
+**Release 1.4 is in progress and not signed off; release 1.3 stays the
+hand-off.** It gates the fill word per group of six entries in each child
+buffet (`BUFFET_FILL_GATING`, plan, Power recovery) and places and routes both
+levels again from that RTL, with their rows one row off the north and south
+die edges (`make lp-flow`, `make lp-handoff` to `build/handoff_lp/`). At the
+workload sign-off's power check gives 9.585 mW a tile (release 1.3: 12.31 mW,
+goal 10.5) and 169.90 mW for the top (192.50 mW, goal 180.0); the entries'
+flops and the fill-bus buffers moved most ([power breakdown](runs/power_breakdown.rst)).
+In the recorded runs at `e4d31f6` the tile gives SIGNOFF PASS (27 checks) and
+the top passes 29 checks but misses hold at FF by 2.4 ps on the PE inputs of
+tiles 2 and 6, a pending row: the new tile's PE decode keeps 0.5 ps of setup
+where release 1.3's kept 13.1 ps, so the top's PE window is too narrow for
++8 ps at both ends ([release 1.4 record](runs/release_1_4.rst)). No shape of
+either level lies past its outline, not even the kit's rails, and the top's
+VSS drop is back to 1.553%. `make signoff` on a clean checkout and the
+`--release` runs have not been run.
 
 **Release 1.3 is the hand-off, commit `34a6d5e`.** It is release 1.2's
 tile and top with the supply shapes at their die edges drawn again inside
@@ -53,11 +70,14 @@ judged.
 **Release 1.0** is commit `965be64` ([release 1.0
 record](runs/signoff_release.rst)), with the same corner as release 1.1.
 
-All four stay buildable at head: `make flow` builds release 1.0's layouts,
-`make eco-flow` release 1.1's ECO top from them, `make respin-flow` release
-1.2's top and `make edge-flow` release 1.3's levels from release 1.2's;
-`git checkout` of a release's commit and `make signoff` rebuild and sign off
-that release as it was.
+All four stay buildable at head, and every older flow is kept, since the
+gating is off unless a design file sets it: at `1030835` the release tile and
+the ECO top synthesize to byte-identical netlists, and no older layout stage
+reads a changed file. `make flow` builds release 1.0's layouts, `make
+eco-flow` release 1.1's ECO top from them, `make respin-flow` release 1.2's
+top and `make edge-flow` release 1.3's levels from release 1.2's. `git
+checkout` of a release's commit (`965be64`, `9115006`, `64822e7`, `34a6d5e`)
+and `make signoff` rebuild and sign off that release as it was.
 
 ## Targets and results
 
@@ -107,6 +127,21 @@ rose at the south edge (below); release 1.1's figures are in brackets.
 | frozen against release 1.2 | cells and signal wiring kept | 0 cells added, moved, removed or resized; 2 nets rerouted (the supply nets) | the same | sign-off frozen and goals |
 
 ## Closed and open
+
+Release 1.4, at `e4d31f6` and the commits after it:
+- Closed: the power goals (tile 9.585 mW, top 169.90 mW), the outline with the
+  kit's waiver off at both levels, the top's VSS drop (design review O3), the
+  tile's sign-off, the top's sign-off but for its PE hold, DRC by the default
+  draw and seeds 1 to 3 at the top (37.0% of the die in the union of windows),
+  the port traces of both RTLs (12 of 12 runs the same) and the fill-gate
+  toggle check with their demos, and the own checks of the release record.
+- Open: the top's PE hold at FF (-2.4 ps, target +8 ps) and flat setup
+  (+1.75 ps, release 1.3 +13.08 ps), both from the tile's PE decode; `make
+  signoff` on a clean checkout and the `--release` runs; the tile's further
+  DRC seeds; glitch power at the fill gates (review P2); the port traces at
+  depths other than 30 (P4); a gate that closes a cycle late (P5).
+
+Release 1.3:
 
 Closed:
 - Specification, interface, review tables, protocol models, reference model
@@ -165,14 +200,20 @@ merge and the outline check, Verilator, rumur for the protocol models,
 Python 3 with pytest, and the `signoff` command, which is the project's
 sign-off. Only `SIGNOFF PASS` is signed off.
 
+- `make lp-flow` lays out release 1.4's tile and top from the fill-gated RTL,
+  `make lp-handoff` writes its set to `build/handoff_lp/`, `make lp-checks`
+  runs its own checks, `make outline-check-lp` the outline check with the
+  kit's waiver off, `make lp-port-traces` and `make lp-fill-gate` the bench
+  checks of the gating, and `make signoff` signs off release 1.4.
 - `make edge-flow` lays out the tile and the respin top from the RTL and
   runs release 1.3's edge stages on both (`build/flow/`), and `make
   edge-handoff` writes release 1.3's set to `build/handoff_edge/`. `make
   flow`, `make handoff`, `make eco-flow`, `make eco-handoff`, `make
   respin-flow` and `make respin-handoff` do the same for releases 1.0 to 1.2.
-- `make signoff` rebuilds release 1.3's tile and top, runs the sign-off
-  command on both, then the own checks; with `SIGNOFF_RECORD=1` it writes
-  both configurations' figures to `runs/signoff.csv`.
+- `make signoff` rebuilds release 1.4's tile and top, runs the sign-off
+  command on both with the own checks beside the top's run; with
+  `SIGNOFF_RECORD=1` it writes both configurations' figures to
+  `runs/signoff.csv`. Release 1.3 is signed off from its commit.
 - `make edge-checks` runs the own checks on release 1.3 (`make
   respin-checks` on release 1.2's top), `make outline-check` the outline
   check and `make outline-check-release-1-2` the same on release 1.2, where
