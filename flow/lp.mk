@@ -139,7 +139,7 @@ lp-scan-shift-tile:
 lp-equiv-tile: $(LP_TILE_FLOW)/synth/buffet_tile.v
 	$(call prove_equal,buffet_tile,$(LP_TILE_FLOW),build/lp/checks/equiv_tile,clk,fakeram_256x128,$(LP_TILE_FLOW)/synth/files.f)
 lp-floorplan-check:
-	$(PYTHON) scripts/check_floorplan.py operand_buffet $(LP_TOP_FLOW)/place.def
+	$(PYTHON) scripts/check_floorplan.py operand_buffet $(LP_TOP_FLOW)/place.def --lef $(LP_TILE_FLOW)/views/buffet_tile.lef
 	$(PYTHON) scripts/check_floorplan.py buffet_tile $(LP_TILE_FLOW)/place.def
 lp-eco-bench:
 	$(MAKE) --no-print-directory eco-bench ECO_DEFINES=$(LP_DEFINES) ECO_BENCH=build/lp/eco_bench

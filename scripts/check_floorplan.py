@@ -463,7 +463,8 @@ def main():
 
     settings = read_settings(args.level)
     lefs = DEFAULT_LEFS + [pathlib.Path(lef) for lef in args.lef]
-    if args.level == "operand_buffet":
+    # The released tile's abstract, unless another layout's is given
+    if args.level == "operand_buffet" and not any(pathlib.Path(lef).name == "buffet_tile.lef" for lef in args.lef):
         lefs.append(pathlib.Path("build/flow/buffet_tile/views/buffet_tile.lef"))
     sizes = read_sizes(lefs)
     directions = read_directions(lefs)
