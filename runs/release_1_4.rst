@@ -104,10 +104,11 @@ DRC
 
 The top's default draw and seeds 1 to 3 pass (245 of 1,225 windows each); the
 union of their windows covers 37.0% of the die (``scripts/drc_coverage.py``).
-The tile's default draw passes (36 of 77 windows).
+The tile's default draw and seeds 1 to 3 pass (36 of 77 windows each), whose
+union covers 91.3% of the tile's die.
 
 Not run
 -------
 
-``make signoff`` on a clean checkout, the ``--release`` runs, and further
-top seeds. A timed gate-level run for glitch power (design review, P2).
+``make signoff`` on a clean checkout, the ``--release`` runs, and top seeds
+past 3. A timed gate-level run for glitch power (design review, P2).

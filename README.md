@@ -132,13 +132,14 @@ Release 1.4, at `e4d31f6` and the commits after it:
 - Closed: the power goals (tile 9.585 mW, top 169.90 mW), the outline with the
   kit's waiver off at both levels, the top's VSS drop (design review O3), the
   tile's sign-off, the top's sign-off but for its PE hold, DRC by the default
-  draw and seeds 1 to 3 at the top (37.0% of the die in the union of windows),
+  draw and seeds 1 to 3 at both levels (the union of windows covers 37.0% of
+  the top's die and 91.3% of the tile's),
   the port traces of both RTLs (12 of 12 runs the same) and the fill-gate
   toggle check with their demos, and the own checks of the release record.
 - Open: the top's PE hold at FF (-2.4 ps, target +8 ps) and flat setup
   (+1.75 ps, release 1.3 +13.08 ps), both from the tile's PE decode; `make
-  signoff` on a clean checkout and the `--release` runs; the tile's further
-  DRC seeds; glitch power at the fill gates (review P2); the port traces at
+  signoff` on a clean checkout and the `--release` runs; top DRC seeds past
+  3; glitch power at the fill gates (review P2); the port traces at
   depths other than 30 (P4); a gate that closes a cycle late (P5).
 
 Release 1.3:
