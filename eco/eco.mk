@@ -127,6 +127,9 @@ ECO_LEVELS := $(ECO_ROOT)/levels
 ECO_TILE := $(FLOW_ROOT)/buffet_tile
 ECO_SIGNOFF := build/signoff/operand_buffet_eco
 ECO_TILE_SIGNOFF := build/signoff/buffet_tile
+# The placed tile whose utilization the targets judge: the released one, where a later tile is an
+# ECO of its routed layout
+ECO_TILE_PLACE_REPORT := $(FLOW_ROOT)/buffet_tile/reports/place.rpt
 
 .PHONY: eco-checks eco-levels eco-flat-timing eco-check-targets eco-ir-sum eco-scan-shift \
 	eco-reset-xcheck eco-reset-xcheck-gates eco-read-views eco-equiv
@@ -164,7 +167,7 @@ eco-clock-branches: eco-levels
 eco-check-targets:
 	@mkdir -p $(ECO_CHECKS)
 	$(PYTHON) scripts/check_targets.py --top-netlist $(ECO_FLOW)/final.v --top-def $(ECO_FLOW)/final.def \
-		--tile-netlist $(ECO_TILE)/final.v --tile-def $(ECO_TILE)/final.def \
+		--tile-netlist $(ECO_TILE)/final.v --tile-def $(ECO_TILE)/final.def --tile-place-report $(ECO_TILE_PLACE_REPORT) \
 		--workload-log $(ECO_SIGNOFF)/bench/run.test=workload.log --json $(ECO_CHECKS)/targets.json
 
 eco-ir-sum:

@@ -120,7 +120,7 @@ lp-pictures:
 LP_DEFINES := BUFFET_FILL_GATING=1
 LP_CHECK_VARS := ECO_FLOW=$(LP_TOP_FLOW) ECO_TILE=$(LP_TILE_FLOW) ECO_CHECKS=build/lp/checks \
 	ECO_LEVELS=build/lp/levels ECO_SIGNOFF=build/signoff/$(LP_TOP) ECO_TILE_SIGNOFF=build/signoff/$(LP_TILE) \
-	SCAN_ROOT=$(SCAN_ROOT)/lp ECO_DEFINES=$(LP_DEFINES)
+	SCAN_ROOT=$(SCAN_ROOT)/lp ECO_DEFINES=$(LP_DEFINES) ECO_TILE_PLACE_REPORT=$(LP_TILE_FLOW)/reports/place.rpt
 LP_CHECKS := eco-flat-timing eco-check-targets eco-ir-sum eco-scan-shift eco-reset-xcheck eco-reset-xcheck-gates \
 	eco-read-views eco-equiv eco-clock-branches
 .PHONY: lp-checks lp-synth-link $(addprefix lp-,$(LP_CHECKS:eco-%=%)) lp-gates lp-scan-shift-tile lp-equiv-tile \

@@ -58,7 +58,7 @@ tile skew SS (flat)                 51.5 ps               37.4 ps
 static IR tile VDD / VSS            0.267 / 0.262%        0.296 / 0.228%
 static IR top VDD / VSS             1.582 / 1.850%        1.492 / 1.553%
 IR sum at 1.25 x peak VDD / VSS     2.311 / 2.639%        2.235 / 2.226%
-tile placed utilization             62%                   63.6%
+tile placed utilization             62%                   64% (4,651 um2)
 tile cells synthesized              17,664                18,427
 tile hold buffers                   5,226                 2,881
 throughput, latencies               1, 1, 32; 2, 4, 8     1, 1, 32; 2, 4, 8

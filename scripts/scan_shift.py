@@ -18,8 +18,13 @@ CHECKED_CYCLES = 64
 
 def read_layout(level, def_file):
     lefs = list(check_floorplan.DEFAULT_LEFS)
+    # The tile's pins are the same in every release, so any built tile abstract serves
     if level == "operand_buffet":
-        lefs.append(pathlib.Path("build/flow/buffet_tile/views/buffet_tile.lef"))
+        built = [path for path in (pathlib.Path(f"build/flow/{name}/views/buffet_tile.lef")
+                                   for name in ("buffet_tile", "buffet_tile_lp", "buffet_tile_edge")) if path.exists()]
+        if not built:
+            sys.exit("scan shift: no tile abstract is built")
+        lefs.append(built[0])
     directions = check_floorplan.read_directions(lefs)
     _, _, components, _, connected, nets = check_floorplan.read_def(def_file)
     for port, net in check_floorplan.port_net_index(nets).items():
