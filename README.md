@@ -229,17 +229,16 @@ sign-off. Only `SIGNOFF PASS` is signed off.
   of the sign-off DRC windows.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs groups side by side and ends with one line of passed and
-failed steps: the lock comparison, the models' tests, the reset checks and
-the ECO's benches; the top's design, bench, mutant and coverage checks; the
-tile's design, bench and mutant checks; the hand-off set's layouts (the tile,
-release 1.2's top and release 1.3's edge stages) with their flow results,
-the outline check before and after, the floorplan, scan and equivalence
-checks and the gate-level hierarchy runs; and sign-off's early checks on the
-placed tile and top. It leaves the sign-off runs, flat timing, the IR sum,
-the read-back of the views and the clock branches to `make signoff`, and
-builds no layout of releases 1.0 and 1.1. On a fresh clone of `5b509ad`
-with an empty `HOME`, `.ci/run` passed 29 of 29 steps in 14 minutes, beside
-a sign-off run, with the same final DEFs of both levels as the release
-checkout ([release 1.3 record](runs/signoff_release_1_3.rst)); later commits
-add documents only.
+needs. It makes the patched sources, then runs groups side by side and ends
+with one line of passed and failed steps: the lock comparison, the models'
+tests, the reset checks, the clock-ratio benches and the fill-gating checks
+with their demos; release 1.4's top design, bench, mutant and coverage
+checks; its tile's design, bench and mutant checks; release 1.4's layouts
+with their flow results, the outline check with the waiver off, the
+floorplan, scan and equivalence checks and the gate-level hierarchy runs,
+then the outline checks that must fail on release 1.3 (waiver off) and
+release 1.2; and sign-off's early checks on the placed tile and top. It
+leaves the sign-off runs, flat timing, the IR sum, the read-back of the
+views and the clock branches to `make signoff`. On a fresh clone of
+`fc5de25` with an empty `HOME`, `.ci/run` passed 31 of 31 steps in 22
+minutes; later commits change documents only.
