@@ -10,9 +10,20 @@ proc branch_ports {} {
     get_ports $settings(hold_branch_ports)
 }
 
-# Delay of one buffer at the fast corner, and its cost at the slow corner as a ratio, wire included
-proc branch_buffer_delay {} { return 11.0 }
-proc branch_slow_ratio {} { return 2.5 }
+# Delay of one buffer at the fast corner, and its cost at the slow corner as a ratio, wire included:
+# the level's settings, or those of an RVT BUFx2
+proc branch_buffer_delay {} {
+    global settings
+    expr {[info exists settings(hold_branch_delay)] ? $settings(hold_branch_delay) : 11.0}
+}
+proc branch_setup_floor {} {
+    global settings
+    expr {[info exists settings(hold_branch_setup_floor)] ? $settings(hold_branch_setup_floor) : 0.0}
+}
+proc branch_slow_ratio {} {
+    global settings
+    expr {[info exists settings(hold_branch_ratio)] ? $settings(hold_branch_ratio) : 2.5}
+}
 
 # Hold ends from the listed ports that miss the margin, worst first
 proc branch_hold_ends {margin} {
@@ -37,8 +48,9 @@ proc branch_pin {end margin} {
     foreach point [lrange [get_property $path points] 1 end] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "input"} continue
-        # The setup slack through the pin must cover the chain at the slow corner
-        if {[get_property $pin slack_max] >= $cost} { set chosen [get_full_name $pin] }
+        # The setup slack through the pin must cover the chain at the slow corner, and keep the
+        # level's floor where it sets one
+        if {[get_property $pin slack_max] >= $cost + [branch_setup_floor]} { set chosen [get_full_name $pin] }
     }
     if {$chosen eq ""} { return {} }
     return [list $chosen $count]

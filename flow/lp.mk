@@ -39,10 +39,10 @@ flow_netlist_$(LP_TILE) := $(LP_TILE_FLOW)/synth/buffet_tile.v
 flow_top_$(LP_TILE) := buffet_tile
 flow_sdc_$(LP_TILE) := constraints/buffet_tile_func.sdc
 flow_settings_$(LP_TILE) := flow/buffet_tile/settings.tcl flow/$(LP_TILE)/settings.tcl
-flow_lefs_$(LP_TILE) := $(flow_lefs_buffet_tile)
-flow_gds_cells_$(LP_TILE) := $(flow_gds_cells_buffet_tile)
+flow_lefs_$(LP_TILE) := $(flow_lefs_buffet_tile) $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+flow_gds_cells_$(LP_TILE) := $(flow_gds_cells_buffet_tile) $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 flow_gds_empty_$(LP_TILE) :=
-flow_eco_scripts_$(LP_TILE) := flow/eco_branches.tcl flow/eco.tcl flow/hold_branches.tcl
+flow_eco_scripts_$(LP_TILE) := flow/eco_branches.tcl flow/eco.tcl flow/hold_branches.tcl flow/hold_vt.tcl
 
 flow_netlist_$(LP_TOP) := $(ECO_FLOW)/synth/operand_buffet.v
 flow_top_$(LP_TOP) := operand_buffet
