@@ -157,6 +157,30 @@ lp-pe-report: $(LP_TOP_FLOW)/final.odb
 		FLOW_ROOT=$(LP_BLOCKS) $(call layout,flow/pe_report.tcl,$(LP_TOP_FLOW)/pe_report_$(mode)_$(corner).log) &&)) true
 	@grep -h "^PE_REPORT\|^PE_WINDOW" $(LP_TOP_FLOW)/pe_report_*.log
 
+# DRC SAMPLES
+# Sign-off's drc check with further seeds on both levels of release 1.4, each in its own folder,
+# after make signoff, and the share of each die that the union of the drawn windows covers, the
+# sign-off runs' default draws included (a measurement, not a check). LP_DRC_SEEDS, LP_DRC_TOP_SEEDS
+# and LP_DRC_JOBS set the draws and each run's jobs.
+LP_DRC_SEEDS ?= 1 2 3
+LP_DRC_TOP_SEEDS ?= $(LP_DRC_SEEDS)
+LP_DRC_JOBS ?= 2
+.PHONY: lp-drc-seeds lp-drc-coverage
+lp-drc-seeds: lp-flow
+	@mkdir -p build/signoff
+	$(foreach run,$(foreach seed,$(LP_DRC_SEEDS),$(LP_TILE):$(seed)) $(foreach seed,$(LP_DRC_TOP_SEEDS),$(LP_TOP):$(seed)),\
+		signoff run signoff/$(firstword $(subst :, ,$(run))).toml --only drc --seed $(lastword $(subst :, ,$(run))) \
+			-j $(LP_DRC_JOBS) --out build/signoff/drc_$(subst :,_s,$(run)) > build/signoff/drc_$(subst :,_s,$(run)).log 2>&1 &) wait
+	$(PYTHON) scripts/drc_seeds.py --json build/signoff/lp_drc_seeds.json \
+		$(foreach seed,$(LP_DRC_SEEDS),build/signoff/drc_$(LP_TILE)_s$(seed)) \
+		$(foreach seed,$(LP_DRC_TOP_SEEDS),build/signoff/drc_$(LP_TOP)_s$(seed))
+lp-drc-coverage:
+	@test -n "$(PYTHON_EXE)" || { echo "lp-drc-coverage: no KLayout Python; set PYTHON_EXE"; exit 1; }
+	$(PYTHON_EXE) scripts/drc_coverage.py --def $(LP_TILE_FLOW)/final.def build/signoff/$(LP_TILE) \
+		$(foreach seed,$(LP_DRC_SEEDS),build/signoff/drc_$(LP_TILE)_s$(seed))
+	$(PYTHON_EXE) scripts/drc_coverage.py --def $(LP_TOP_FLOW)/final.def build/signoff/$(LP_TOP) \
+		$(foreach seed,$(LP_DRC_TOP_SEEDS),build/signoff/drc_$(LP_TOP)_s$(seed))
+
 # SUPPLY SOURCES
 # The tile's feed points where the top's M7 crosses its M6 straps, which the rows' inset moves up
 .PHONY: lp-signoff-sources
