@@ -138,11 +138,16 @@ flow_gds_empty_buffet_tile :=
 flow_gds_empty_operand_buffet := fakeram_256x128
 
 define flow_gds_rules
-$(FLOW_ROOT)/$(1)/klayout.lyt: $(LAYOUT_TECH) $(flow_lefs_$(1))
+# The layer file lists the LEFs by name, so it is written again when the list or a file changes
+$(FLOW_ROOT)/$(1)/klayout_inputs.stamp: flow-stamp-force
+	@$(PYTHON) flow/stamp.py $$@ $(LAYOUT_TECH) $(flow_lefs_$(1)) $(flow_gds_cells_$(1))
+
+$(FLOW_ROOT)/$(1)/klayout.lyt: $(FLOW_ROOT)/$(1)/klayout_inputs.stamp
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LAYOUT_TECH) --output $$@ \
 		--lef-files $(flow_lefs_$(1)) --reference-dir $(FLOW_ROOT)/$(1)
 
-$(FLOW_ROOT)/$(1)/final.gds: $(FLOW_ROOT)/$(1)/final.odb $(FLOW_ROOT)/$(1)/klayout.lyt $(flow_gds_cells_$(1))
+$(FLOW_ROOT)/$(1)/final.gds: $(FLOW_ROOT)/$(1)/final.odb $(FLOW_ROOT)/$(1)/klayout.lyt $(flow_gds_cells_$(1)) \
+		$(FLOW_ROOT)/$(1)/klayout_inputs.stamp
 	GDS_ALLOW_EMPTY="$(flow_gds_empty_$(1))" klayout -zz -rd design_name=$(call flow_top,$(1)) -rd in_def=$(FLOW_ROOT)/$(1)/final.def \
 		-rd in_files="$(flow_gds_cells_$(1))" -rd seal_file="" -rd out_file=$$@ \
 		-rd tech_file=$(FLOW_ROOT)/$(1)/klayout.lyt -rd layer_map="" \
