@@ -811,13 +811,20 @@ X after reset are unaffected.
        ``u_tile_6/pe_rd_offset[11]`` (8 endpoints, tiles 2 and 6), with PE
        setup +19.2 ps at SS.
      - serious
-     - Not fixed in this layout. A shift of the top's register tree trades
-       setup for hold at about 1.5 to 1.8 ps a ps and cannot give both ends
-       8 ps at tile 6. The tile needs its PE decode's setup back, which the
-       branch padding (``flow/hold_branches.tcl``) only began: its hold
-       buffers at the pins and before the flops still stand on the long paths.
-     - The top's sign-off slack check (``signoff/pending`` lists the miss),
-       ``make lp-pe-report`` aligned to that run
+     - Fixed in the second layout of both levels (plan, PE window of release
+       1.4). A shift of the top's register tree alone trades setup for hold
+       at about 1.5 to 1.8 ps a ps and could not give both ends 8 ps at tile
+       6. The tile's ECO stage now puts the logic behind the PE inputs and
+       the hold buffers at them in SLVT, whose delay the slow corner
+       stretches less (2.1 times against 2.65 for an RVT buffer), and pads
+       every PE input to 14 ps of hold past its 45 ps early budget, on the
+       pins while their setup allows and on short branches for the rest
+       (``flow/hold_vt.tcl``). The tile's setup at SS rose from +0.5 to
+       +16.5 ps. The top keeps five SLVT buffers ahead of its register root.
+       The top's slack check then passes, with the PE inputs at +30.8 ps of
+       hold at FF and +16.9 ps of setup at SS.
+     - The top's sign-off slack check, ``make lp-pe-report`` with that run's
+       parasitics and reference (``runs/release_1_4.rst``)
    * - P2
      - Power comes from a run without cell delays. Where a group's gates close
        or open, the fill word and the enable reach the gates at different
@@ -865,8 +872,9 @@ X after reset are unaffected.
        clock gates and 20 group gates, and the hold path from ``tail`` and
        ``fill_valid`` through a group gate to an entry.
      - minor
-     - Both lie off the worst paths of the tile's sign-off (setup +0.5 ps and
-       hold +2.9 ps, both on PE inputs).
+     - Both lie off the worst paths of the tile's sign-off (first layout:
+       setup +0.5 ps and hold +2.9 ps, both on PE inputs; second layout:
+       setup +16.5 ps and hold +3.3 ps).
      - The tile's sign-off slack check
    * - P8
      - Stuck-at-1 on a group's enable cannot be seen by any test, as a

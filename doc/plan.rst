@@ -963,6 +963,35 @@ Other rows
   the tiles' ``fill_data`` 6.35 mW, other repair buffers 5.11 mW) are not
   changed in release 1.4.
 
+PE window of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first layouts of release 1.4 missed the PE inputs' hold at FF at the top
+by 2.4 ps (design review, P1). The top's PE window is its setup at SS against
+its hold at FF, so what costs it is delay that the slow corner stretches more
+than the fast one. On the new tile, the repair's RVT hold buffers at the PE
+pins and before the request flops stood on the decode paths too: an RVT BUFx2
+there took 28.6 ps at SS for 10.8 ps at FF (2.65 times, derates included), the
+RVT decode cells about 2.4 times, and the tile's PE decode kept 0.5 ps of
+setup at SS.
+
+* Change: the tile's ECO stage (``flow/hold_vt.tcl``) swaps the cells that the
+  PE inputs reach, up to the request flops, and the hold buffers at the pins
+  to their SLVT twins of the same size, which keeps every place and wire. An
+  SLVT BUFx2 takes 17.5 ps at SS for 8.3 ps at FF (2.1 times). It then adds
+  SLVT buffers at each pin while the pin's setup keeps 10 ps, and the repair
+  on branches (``flow/hold_branches.tcl``, now in SLVT with a 6 ps setup
+  floor) pads the short branches until every PE input has 14 ps of hold
+  beyond its 45 ps early budget.
+* Cost: 1,102 of the tile's 23,410 cells are SLVT (4.7%; the limit is 35%),
+  220 buffers are added, and the final cell area grows by 11 um2. The other
+  stages keep SLVT barred, as before.
+* At the top: the tree built around the new views came out later at the top's
+  registers, and five SLVT buffers ahead of the register root, one fewer than
+  the respin's chain, set the PE window's middle.
+* What stays equal: the RTL, the netlist's function (the final netlists are
+  proved equal to the RTL again), every port budget and the floorplan.
+
 Timing budgets
 --------------
 
@@ -986,7 +1015,7 @@ tile's registers.
 =================================  ==========  ==========  ==========
 tile pins                          input max   output max  input min
 =================================  ==========  ==========  ==========
-``pe_*``                           300 ps      300 ps      -30 ps
+``pe_*``                           300 ps      300 ps      -45 ps
 spine pins (fill, reset, credit)   275.8 ps    275.8 ps    0
 scan pins in ``func``              206.9 ps    206.9 ps    0
 every pin in ``shift``             3 ns        3 ns        0
@@ -996,10 +1025,11 @@ At the top, the locked budgets cover the data and control ports in ``func``.
 The scan ports take 30% of the period in ``func`` (206.9 ps), and every port
 takes 3 ns, 30% of the 10 ns shift period, in ``shift``.
 
-The PE inputs may arrive up to 30 ps early at the fast corner, since the top's
+The PE inputs may arrive up to 45 ps early at the fast corner, since the top's
 tree reaches its own registers and the tile's clock pin at different times and
 the top passes these inputs through buffers only. The tile pads its short
-paths for those 30 ps. ``scan_en`` changes only between shift and capture and
+paths for those 45 ps (the constraints have said 45 ps since the first layout;
+this plan said 30 until release 1.4), and release 1.4's tile 14 ps more. ``scan_en`` changes only between shift and capture and
 is bounded to 2 ns inside the tile.
 
 The paths expected to bind are the retire decision with its arriving

@@ -76,6 +76,9 @@ x2        operand_buffet  edge           +16.9   0         +12.7   --        0  
 p1        buffet_tile     final          -7.5    0         -15.6   0         0          5,002 um2
 p2        buffet_tile     final          -7.5    0         -1.7    0         0          5,007 um2
 p2        operand_buffet  final          +11.8   0         +7.3    0         0          78,603 um2
+p3        buffet_tile     final          +4.8    0         +3.8    0         0          5,018 um2
+p3        operand_buffet  final          -7.0    -58       +13.6   0         0          79,130 um2
+p4        operand_buffet  final          +10.0   0         +13.7   0         0          78,812 um2
 ========  ==============  =============  ======  ========  ======  ========  =========  ===========
 
 The top's area includes the eight macros and the eight tiles. Records of the
@@ -112,14 +115,22 @@ both levels placed and routed again with their rows one row off the north and
 south edges. p1 is the tile without the hold repair on branches: sign-off's
 slack check failed its PE inputs' hold at FF by 15.8 ps (setup +2.1 ps). p2
 adds ``flow/hold_branches.tcl`` to the tile's ECO stage (66 buffers on the PE
-inputs' short branches) and is the recorded run of both levels, built from
-the flow's files of ``1429590``, which later commits leave unchanged:
-sign-off reads the tile at +0.5 ps setup and +2.9 ps hold, and the flow's
+inputs' short branches) and was the first recorded run of both levels, built from
+the flow's files of ``1429590``: sign-off reads the tile at +0.5 ps setup and +2.9 ps hold, and the flow's
 own extraction the figures in the table (``signoff/pending``). Trials of the
 branch repair that took hold buffers off the ports first, let hold take setup
 slack, or built the tile's tree with 20 um between buffers all left more
 misses in the flow's reports and were dropped (working folders not kept).
-``release_1_4.rst`` records the runs.
+p3 is the tile with the PE inputs' hold in SLVT (``flow/hold_vt.tcl`` in
+its ECO stage; plan, PE window of release 1.4): sign-off's slack check reads
+it at +16.5 ps setup and +3.3 ps hold (``--only slack``). The top around it,
+with the respin's six chain buffers, came out with its register tree 16 ps
+later at FF (flow extraction) and missed setup on the PE inputs in the flow
+(p3, top). p4 is the same top with five chain buffers: sign-off's slack check
+passes it, the PE inputs at +30.8 ps hold and +16.9 ps setup. p3's tile and
+p4's top are release 1.4's recorded runs, and a rebuild of p3's tile with the
+same files gave the same DEF, netlist and parasitics. ``release_1_4.rst``
+records the runs.
 
 The releases are recorded in ``signoff_release.rst``,
 ``signoff_release_1_1.rst``, ``signoff_release_1_2.rst`` and

@@ -55,19 +55,19 @@ buffet_tile_lp,bench_parent_to_child_cycles,4
 buffet_tile_lp,bench_shrink_to_free_cycles,8
 buffet_tile_lp,bench_window_end_ns,1729.14
 buffet_tile_lp,bench_window_start_ns,349.14
-buffet_tile_lp,cell_area_um2,4972.98
+buffet_tile_lp,cell_area_um2,4984.13
 buffet_tile_lp,core_area_um2,7312.63
 buffet_tile_lp,die_area_um2,7350.42
 buffet_tile_lp,excepted_endpoints,18508
 buffet_tile_lp,exceptions,3
-buffet_tile_lp,hold_slack_ns,0.002934
+buffet_tile_lp,hold_slack_ns,0.003258
 buffet_tile_lp,max_delays_ns,2
 buffet_tile_lp,period_ns,0.6896
-buffet_tile_lp,power_mw,9.58503
-buffet_tile_lp,setup_slack_ns,0.0005
+buffet_tile_lp,power_mw,9.59946
+buffet_tile_lp,setup_slack_ns,0.016542
 buffet_tile_lp,synth_cells,18427
 buffet_tile_lp,timed_endpoints,46592
-buffet_tile_lp,wire_length_um,155153
+buffet_tile_lp,wire_length_um,155304
 operand_buffet,bench_child_read_latency_cycles,2
 operand_buffet,bench_child_reads_per_cycle,32
 operand_buffet,bench_cycles,8371
@@ -147,19 +147,19 @@ operand_buffet_lp,bench_parent_to_child_cycles,4
 operand_buffet_lp,bench_shrink_to_free_cycles,8
 operand_buffet_lp,bench_window_end_ns,1729.14
 operand_buffet_lp,bench_window_start_ns,349.14
-operand_buffet_lp,cell_area_um2,8251.9
+operand_buffet_lp,cell_area_um2,8460.42
 operand_buffet_lp,core_area_um2,122274
 operand_buffet_lp,die_area_um2,122489
 operand_buffet_lp,excepted_endpoints,25844
 operand_buffet_lp,exceptions,18
-operand_buffet_lp,hold_slack_ns,-0.002436
+operand_buffet_lp,hold_slack_ns,0.013108
 operand_buffet_lp,max_delays_ns,15.6896
 operand_buffet_lp,period_ns,0.6896
-operand_buffet_lp,power_mw,169.905
-operand_buffet_lp,setup_slack_ns,0.013435
+operand_buffet_lp,power_mw,172.216
+operand_buffet_lp,setup_slack_ns,0.009784
 operand_buffet_lp,synth_cells,30970
 operand_buffet_lp,timed_endpoints,72924
-operand_buffet_lp,wire_length_um,827118
+operand_buffet_lp,wire_length_um,856933
 operand_buffet_respin,bench_child_read_latency_cycles,2
 operand_buffet_respin,bench_child_reads_per_cycle,32
 operand_buffet_respin,bench_cycles,8415

@@ -15,22 +15,23 @@ and `integration.rst` (the block as chip integration sees it).
 
 ## Releases
 
-**Release 1.4 is in progress and not signed off; release 1.3 stays the
-hand-off.** It gates the fill word per group of six entries in each child
+**Release 1.4 is signed off in its recorded runs; its release runs on a
+clean checkout are not done yet, and release 1.3 stays the hand-off until
+they are.** It gates the fill word per group of six entries in each child
 buffet (`BUFFET_FILL_GATING`, plan, Power recovery) and places and routes both
 levels again from that RTL, with their rows one row off the north and south
-die edges (`make lp-flow`, `make lp-handoff` to `build/handoff_lp/`). At the
-workload sign-off's power check gives 9.585 mW a tile (release 1.3: 12.31 mW,
-goal 10.5) and 169.90 mW for the top (192.50 mW, goal 180.0); the entries'
-flops and the fill-bus buffers moved most ([power breakdown](runs/power_breakdown.rst)).
-In the recorded runs at `e4d31f6` the tile gives SIGNOFF PASS (27 checks) and
-the top passes 29 checks but misses hold at FF by 2.4 ps on the PE inputs of
-tiles 2 and 6, a pending row: the new tile's PE decode keeps 0.5 ps of setup
-where release 1.3's kept 13.1 ps, so the top's PE window is too narrow for
-+8 ps at both ends ([release 1.4 record](runs/release_1_4.rst)). No shape of
-either level lies past its outline, not even the kit's rails, and the top's
-VSS drop is back to 1.553%. `make signoff` on a clean checkout and the
-`--release` runs have not been run.
+die edges (`make lp-flow`, `make lp-handoff` to `build/handoff_lp/`). The
+tile's ECO stage puts the logic behind the PE inputs and their hold buffers
+in SLVT, and the top keeps five SLVT buffers ahead of its register root
+(plan, PE window of release 1.4). At the workload sign-off's power check
+gives 9.600 mW a tile (release 1.3: 12.31 mW, goal 10.5) and 172.22 mW for
+the top (192.50 mW, goal 180.0); the entries' flops and the fill-bus buffers
+moved most ([power breakdown](runs/power_breakdown.rst)). In the recorded
+runs of the layouts built from `0cbd1e6`'s flow files both levels give
+SIGNOFF PASS (27 and 30 checks), the PE inputs at +16.9 ps setup and +30.8 ps
+hold ([release 1.4 record](runs/release_1_4.rst)). No shape of either level
+lies past its outline, not even the kit's rails, and the top's VSS drop is
+back to 1.564%.
 
 **Release 1.3 is the hand-off, commit `34a6d5e`.** It is release 1.2's
 tile and top with the supply shapes at their die edges drawn again inside
