@@ -158,3 +158,28 @@ The union of the draws was not measured as an area.
 ``scripts/tile_edge_probe.py`` on release 1.3's merged top GDS finds no tile
 shape beyond the tiles' outlines and no top piece within 20 nm of one, on M2,
 M3 and M4.
+
+Release 1.4
+-----------
+
+The second layouts of release 1.4 (tile p3, top p4 in ``runs.rst``): the
+recorded sign-off runs' default draws and ``make lp-drc-seeds`` (seeds 1 to 3
+at both levels, two cores a run), and ``make lp-drc-coverage`` for the share
+of each die that the union of the drawn windows covers. The union is a
+measurement, not a check: a window is taken as the median extent of its clip's
+layers (``scripts/drc_coverage.py``).
+
+============  ========================  ==========================  ===========
+level         draw                      verdict                     union
+============  ========================  ==========================  ===========
+tile          default, seeds 1, 2, 3    PASS each, 36 of 77         56.7%, 77.1%,
+                                        windows                     85.0%, 91.3%
+top           default, seeds 1, 2, 3    PASS each, 245 of 1,225     19.8%, 27.4%,
+                                        windows                     32.3%, 36.5%
+============  ========================  ==========================  ===========
+
+The tile's draws cover the same windows as on the first layouts (the windows
+follow the seed and the die), and its union is again 91.3%; the top's union
+is 36.5% (37.0% on the first layouts). Each top draw took about two hours
+beside other runs. Seeds 4 and more were not run: they would have run beside
+the release runs, which were given the machine alone.

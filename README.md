@@ -82,66 +82,62 @@ and `make signoff` rebuild and sign off that release as it was.
 
 ## Targets and results
 
-Every figure below comes from release 1.3's `make signoff` on a clean
-checkout of `dc8e2c4`, whose layouts and sign-off inputs are `34a6d5e`'s
-([check lines](runs/reports/release_1_3_signoff.txt)). Its top sign-off run
-was stopped by the machine running out of memory, and ran again alone in the
-same checkout at `34a6d5e`, with the IR sum and the release 1.2 outline demo
-that depend on it or could not run ([release 1.3
-record](runs/signoff_release_1_3.rst)):
-the flow's reports, the sign-off runs of the tile and of the top, and `make
-edge-flat-timing`, `edge-clock-branches`, `edge-check-targets`,
-`edge-ir-sum`, `edge-scan-shift`, `eco-bench` and `eco-bench-sync` in it. PE
-window figures are read per endpoint from the top's sign-off timing tables.
-Bench figures come from the workload run of the top's sign-off bench check.
-Figures through the macros rest on their placeholder views and are
-estimates. Every figure equals release 1.2's but the top's VSS drop, which
-rose at the south edge (below); release 1.1's figures are in brackets.
+Release 1.4's figures below come from the recorded runs of its layouts (tile
+p3, top p4 in [runs](runs/runs.rst)), built from the flow files of `0cbd1e6`,
+and the own checks run on them in the working tree at `0cbd1e6`
+([release 1.4 record](runs/release_1_4.rst)): the flow's reports, the
+sign-off runs of the tile and of the top, `make lp-pe-report` on the top's
+run, and `make lp-flat-timing`, `lp-clock-branches`, `lp-check-targets`,
+`lp-ir-sum`, `lp-scan-shift`, `lp-eco-bench` and `lp-eco-bench-sync`. PE
+window figures are read per endpoint with the top's run as parasitics and
+reference. Bench figures come from the workload run of the top's sign-off
+bench check. Figures through the macros rest on their placeholder views and
+are estimates. Release 1.3's figures are in brackets
+([release 1.3 record](runs/signoff_release_1_3.rst)).
 
-| target | limit | tile | top (release 1.3) | source |
+| target | limit | tile | top | source |
 |---|---|---|---|---|
-| setup at SS, 689.6 ps, 5% OCV | slack >= 0 | +0.2 ps flow; +13.1 ps sign-off | +16.9 ps flow; +11.0 ps sign-off; +13.08 ps flat | flow, sign-off, flat timing |
-| hold at SS and FF | slack >= 0 | +27.3 / +4.1 ps flow; +2.3 ps sign-off | +46.9 / +12.7 ps flow; +9.1 ps sign-off; +26.6 / +2.52 ps flat, the FF figure inside a tile | flow, sign-off, flat timing |
-| PE inputs, setup at SS / hold at FF, `func` and `shift` | >= +8 ps | | +21.9 / +9.1 ps in `func`, more than 6 ns / +9.1 ps in `shift` (release 1.1: +10.6 / +2.4 ps) | sign-off slack, per endpoint |
-| whole top, setup at SS / hold at FF | >= +8 ps | | +11.0 / +9.1 ps (release 1.1: +2.3 / +2.4 ps) | sign-off slack |
-| paths between the levels, flat | >= +8 ps | | +15.4 / +15.1 ps, on the PE inputs (release 1.1: +2.92 / +9.30 ps) | clock branches |
-| lag of the tiles' flops behind the reference register, `u_tile_4` and `u_tile_3` | | | 12.9 and 10.0 ps at SS, 20.7 and 19.1 ps at FF (release 1.1: 18.4 and 14.5, 34.9 and 33.1 ps) | clock branches |
-| clock insertion | <= 650 ps | 231.6 ps sign-off | 574.7 ps SS, 384.9 ps FF flat | sign-off, flat timing |
-| clock skew | 60 ps tile, 120 ps block | 51.5 ps flat | 57.0 ps SS, 57.4 ps FF flat | flat timing |
-| SLVT share of cells | <= 35% | 0% | 2.8% own, 0.5% with the tiles | targets |
-| tile utilization | 62% | 62% placed | | targets |
+| setup at SS, 689.6 ps, 5% OCV | slack >= 0 | +4.8 ps flow; +16.5 ps sign-off (+13.1) | +10.0 ps flow; +9.8 ps sign-off (+11.0); +10.1 ps flat (+13.08) | flow, sign-off, flat timing |
+| hold at SS and FF | slack >= 0 | +22.1 / +3.8 ps flow; +3.3 ps sign-off (+2.3) | +44.2 / +13.7 ps flow; +13.1 ps sign-off (+9.1); +22.1 / +3.86 ps flat, the FF figure inside a tile (+2.52) | flow, sign-off, flat timing |
+| PE inputs, setup at SS / hold at FF, `func` and `shift` | >= +8 ps | | +16.9 / +30.8 ps in `func`, more than 6 ns / +30.8 ps in `shift` (+21.9 / +9.1 ps) | sign-off slack, per endpoint |
+| whole top, setup at SS / hold at FF | >= +8 ps | | +9.8 / +13.1 ps (+11.0 / +9.1 ps) | sign-off slack |
+| paths between the levels, flat | >= +8 ps | | +13.42 / +38.06 ps, on the PE inputs (+15.4 / +15.1 ps) | clock branches |
+| lag of the tiles' flops behind the reference register, `u_tile_4` and `u_tile_3` | | | 4.6 and 4.9 ps at SS, 3.2 and 5.2 ps at FF (12.9 and 10.0, 20.7 and 19.1 ps) | clock branches |
+| clock insertion | <= 650 ps | 232.5 ps sign-off | 562.9 ps SS flat (574.7 ps) | sign-off, flat timing |
+| clock skew | 60 ps tile, 120 ps block | 37.4 ps flat | 43.7 ps SS flat (57.0 ps) | flat timing |
+| SLVT share of cells | <= 35% | 4.7% (0%) | 2.8% own, 4.3% with the tiles (0.5%) | targets |
+| tile utilization | 62% | 64% placed, within 5% (62%) | | targets |
 | channels between tiles | <= 12 um | | 10.008 to 10.044 um | targets |
-| static IR drop at peak (share of 2.4%) | tile 0.5%, top 1.9% | 0.267% VDD, 0.262% VSS | 1.582% VDD, 1.850% VSS (release 1.2: 1.814% VSS), at the south row, which reaches its VSS through 32 V1 pairs | sign-off ir |
-| IR drop of both levels at 1.25 x peak | <= 3% a rail | | 2.311% VDD, 2.639% VSS (release 1.2: 2.595% VSS) | IR sum |
-| power at the workload | | 12.31 mW | 192.50 mW, of it 156.49 mW for the macros (estimate); the top's clock buffers 6.59 mW (release 1.1: 191.99 and 6.00 mW) | sign-off power |
+| static IR drop at peak (share of 2.4%) | tile 0.5%, top 1.9% | 0.296% VDD, 0.228% VSS | 1.493% VDD, 1.564% VSS (1.582%, 1.850%) | sign-off ir |
+| IR drop of both levels at 1.25 x peak | <= 3% a rail | | 2.236% VDD, 2.240% VSS (2.311%, 2.639%) | IR sum |
+| power at the workload | goals 10.5 and 180.0 mW | 9.600 mW (12.31 mW) | 172.22 mW (192.50 mW), of it 134.81 mW for the macros and tiles | sign-off power |
 | fills, drains, child reads a cycle | 1, 1, 32 | | 1, 1, 32 | bench workload |
 | child read, parent read to readable child entry, shrink to freed line | <= 2, 8, 8 cycles | | 2, 4, 8 cycles | bench workload |
 | scan shift through every chain | every chain | 9 of 9 | 84 of 84 | scan shift |
 | reset checks, four-state | pass | | pass on the RTL and on the top's final netlist | reset checks |
-| BIST March on all eight macros, final netlist | pass | | march and march with a stuck bit pass in sign-off's gate-level runs and with all tiles as netlists | sign-off gatesim, `make edge-gates` |
-| control reset at any clock ratio | rules hold at 0.5, 1, 7.25, stopped | | every case passes; release 1.0's RTL fails at 0.5, 1 and close, as expected | `make eco-bench` |
-| the same with a random synchronizer model | every run passes with four-edge resets | | 12 runs in seeds 1 to 4 pass; three-edge resets fail in 4 of 4; close reset grid passes bounded, `flush_no_drain` caught in 4 of 4 | `make eco-bench-sync` |
-| synthesized cells (locked ceiling) | 64,000 tile, 56,000 top | 17,664 | 30,970 own, spare cells apart | sign-off size |
-| spare cells | | none | 68 spares (16 flops, 52 gates) and their 68 ties, 14.1 um2 | placement log |
-| die area (outline goal) | 7,352 um2 tile, 122,500 um2 top | 7,350.4 um2 | 122,488.8 um2 (349.984 um square) | sign-off goals |
-| shapes past the outline, own wiring | none | none (8 tap cells' M1 rails and V0 9 nm out, the kit's) | none (the south row's M1 rails and V0 9 nm out, the kit's) | `make outline-check` |
-| frozen against release 1.2 | cells and signal wiring kept | 0 cells added, moved, removed or resized; 2 nets rerouted (the supply nets) | the same | sign-off frozen and goals |
+| BIST March on all eight macros, final netlist | pass | | march and march with a stuck bit pass in sign-off's gate-level runs and with all tiles as netlists | sign-off gatesim, `make lp-gates` |
+| control reset at any clock ratio | rules hold at 0.5, 1, 7.25, stopped | | every case passes | `make lp-eco-bench` |
+| the same with a random synchronizer model | every run passes with four-edge resets | | passes | `make lp-eco-bench-sync` |
+| synthesized cells (locked ceiling) | 64,000 tile, 56,000 top | 18,427 (17,664) | 30,970 own, spare cells apart | sign-off size |
+| spare cells | | none | 68 spares (16 flops, 52 gates) and their 68 ties | floorplan check |
+| die area (outline goal) | 7,352 um2 tile, 122,500 um2 top | 7,350.4 um2 | 122,488.8 um2 | sign-off goals |
+| shapes past the outline | none | none, with the kit's waiver off | none, with the kit's waiver off | `make outline-check-lp` |
 
 ## Closed and open
 
-Release 1.4, at `e4d31f6` and the commits after it:
-- Closed: the power goals (tile 9.585 mW, top 169.90 mW), the outline with the
-  kit's waiver off at both levels, the top's VSS drop (design review O3), the
-  tile's sign-off, the top's sign-off but for its PE hold, DRC by the default
-  draw and seeds 1 to 3 at both levels (the union of windows covers 37.0% of
-  the top's die and 91.3% of the tile's),
-  the port traces of both RTLs (12 of 12 runs the same) and the fill-gate
-  toggle check with their demos, and the own checks of the release record.
-- Open: the top's PE hold at FF (-2.4 ps, target +8 ps) and flat setup
-  (+1.75 ps, release 1.3 +13.08 ps), both from the tile's PE decode; `make
-  signoff` on a clean checkout and the `--release` runs; top DRC seeds past
-  3; glitch power at the fill gates (review P2); the port traces at
-  depths other than 30 (P4); a gate that closes a cycle late (P5).
+Release 1.4, at `3227617`:
+- Closed: the power goals (tile 9.600 mW, top 172.22 mW), both levels'
+  SIGNOFF PASS in their recorded runs, the PE window (+16.9 / +30.8 ps) and
+  every other figure of the table above, the outline with the kit's waiver off
+  at both levels, the top's VSS drop (design review O3), DRC by the default
+  draw at both levels and seeds 1 to 3 of the tile (the union of windows
+  covers 91.3% of the tile's die), the port traces of both RTLs (12 of 12
+  runs the same) and the fill-gate toggle check with their demos, and the own
+  checks of the release record.
+- Open: `make signoff` on a clean checkout and the `--release` runs (in
+  progress); the top's DRC seeds 1 to 3; glitch power at the fill gates
+  (review P2); the port traces at depths other than 30 (P4); a gate that
+  closes a cycle late (P5).
 
 Release 1.3:
 
