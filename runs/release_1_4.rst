@@ -117,10 +117,10 @@ demos; ``lp-read-views``; ``lp-flat-timing``, ``lp-clock-branches``,
 DRC
 ---
 
-The recorded runs' default draws pass at both levels (the top's 245 of 1,225
-windows, the tile's 36 of 77). Seeds 1 to 3 of both levels run with ``make
-lp-drc-seeds``; their verdicts and the windows' union (``make
-lp-drc-coverage``) are recorded in ``signoff_release_1_4.rst``.
+The recorded runs' default draws and seeds 1 to 3 pass at both levels (the
+top's 245 of 1,225 windows a draw, the tile's 36 of 77); the union of the
+windows covers 91.3% of the tile's die and 36.5% of the top's (``make
+lp-drc-seeds``, ``make lp-drc-coverage``; ``drc_coverage.rst``, Release 1.4).
 
 Not run
 -------

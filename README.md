@@ -130,12 +130,12 @@ Release 1.4, at `3227617`:
   SIGNOFF PASS in their recorded runs, the PE window (+16.9 / +30.8 ps) and
   every other figure of the table above, the outline with the kit's waiver off
   at both levels, the top's VSS drop (design review O3), DRC by the default
-  draw at both levels and seeds 1 to 3 of the tile (the union of windows
-  covers 91.3% of the tile's die), the port traces of both RTLs (12 of 12
+  draw and seeds 1 to 3 at both levels (the union of windows covers 91.3% of
+  the tile's die and 36.5% of the top's), the port traces of both RTLs (12 of 12
   runs the same) and the fill-gate toggle check with their demos, and the own
   checks of the release record.
 - Open: `make signoff` on a clean checkout and the `--release` runs (in
-  progress); the top's DRC seeds 1 to 3; glitch power at the fill gates
+  progress); top DRC seeds past 3; glitch power at the fill gates
   (review P2); the port traces at depths other than 30 (P4); a gate that
   closes a cycle late (P5).
 
