@@ -94,6 +94,9 @@ own registers; each SRAM has a clock buffer of its own beside its pin. The
 chain is sized so that the tiles' flip-flops lag the top's reference
 register by nearly the same at SS and FF, which sets the window of the PE
 inputs (Operand buffet hierarchy, Clocking).
+Release 1.4's top has five buffers in that chain, as its tree around the
+release 1.4 tile came out later at its registers (plan, PE window of release
+1.4).
 
 =============================  ============  =================  =========================================
 figure                         limit         value              run
@@ -231,6 +234,11 @@ through AND gates opened by the group's own write. A clocked entry always has
 its group's gates open, so a stuck-at-1 fault on a group's enable or on one
 gate's enable input changes no captured value: about 1,300 such sites a tile
 are redundant by design and cost only power.
+
+Release 1.4's tile holds SLVT cells: the logic behind its PE inputs and the
+hold buffers on them, 1,102 of its 23,410 cells (4.7%), so its GDS draws the
+kit's SLVT implant as the top's SLVT clock buffers do. Its PE inputs keep
+14 ps of hold at FF beyond their 45 ps early budget.
 
 Spare cells
 -----------
