@@ -11,7 +11,8 @@ top's register branch on five chain buffers (plan, PE window of release 1.4;
 design review, P1). This record gives the recorded runs of those layouts
 (``--record``), in ``build/signoff/buffet_tile_lp`` and
 ``build/signoff/operand_buffet_lp``. ``make signoff`` on a clean checkout and
-the ``--release`` runs are recorded in ``signoff_release_1_4.rst`` once run.
+the ``--release`` runs, all passed, are recorded in
+``signoff_release_1_4.rst``.
 
 Power
 -----

@@ -133,7 +133,8 @@ same files gave the same DEF, netlist and parasitics. ``release_1_4.rst``
 records the runs.
 
 The releases are recorded in ``signoff_release.rst``,
-``signoff_release_1_1.rst``, ``signoff_release_1_2.rst`` and
-``signoff_release_1_3.rst``, the first two with their CI runs.
+``signoff_release_1_1.rst``, ``signoff_release_1_2.rst``,
+``signoff_release_1_3.rst`` and ``signoff_release_1_4.rst``, the first two
+with their CI runs.
 The reset rules corrected after release 1.1 are in ``synchronizer_model.rst``,
 and the further DRC draws of both releases in ``drc_coverage.rst``.

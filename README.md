@@ -15,25 +15,26 @@ and `integration.rst` (the block as chip integration sees it).
 
 ## Releases
 
-**Release 1.4 is signed off in its recorded runs; its release runs on a
-clean checkout are not done yet, and release 1.3 stays the hand-off until
-they are.** It gates the fill word per group of six entries in each child
-buffet (`BUFFET_FILL_GATING`, plan, Power recovery) and places and routes both
-levels again from that RTL, with their rows one row off the north and south
-die edges (`make lp-flow`, `make lp-handoff` to `build/handoff_lp/`). The
-tile's ECO stage puts the logic behind the PE inputs and their hold buffers
-in SLVT, and the top keeps five SLVT buffers ahead of its register root
-(plan, PE window of release 1.4). At the workload sign-off's power check
-gives 9.600 mW a tile (release 1.3: 12.31 mW, goal 10.5) and 172.22 mW for
-the top (192.50 mW, goal 180.0); the entries' flops and the fill-bus buffers
-moved most ([power breakdown](runs/power_breakdown.rst)). In the recorded
-runs of the layouts built from `0cbd1e6`'s flow files both levels give
-SIGNOFF PASS (27 and 30 checks), the PE inputs at +16.9 ps setup and +30.8 ps
-hold ([release 1.4 record](runs/release_1_4.rst)). No shape of either level
-lies past its outline, not even the kit's rails, and the top's VSS drop is
-back to 1.564%.
+**Release 1.4 is the hand-off, commit `3227617`.** It gates the fill word
+per group of six entries in each child buffet (`BUFFET_FILL_GATING`, plan,
+Power recovery) and places and routes both levels again from that RTL, with
+their rows one row off the north and south die edges (`make lp-flow`, `make
+lp-handoff` to `build/handoff_lp/`). The tile's ECO stage puts the logic
+behind the PE inputs and their hold buffers in SLVT, and the top keeps five
+SLVT buffers ahead of its register root (plan, PE window of release 1.4). At
+the workload sign-off's power check gives **9.600 mW a tile, against 12.31 mW
+in release 1.3** (goal 10.5), and **172.22 mW for the top, against 192.50
+mW** (goal 180.0); the entries' flops (-2.08 mW a tile) and the fill-bus
+buffers (-0.82 mW) moved most ([power breakdown](runs/power_breakdown.rst)).
+On a clean checkout of `3227617`, `make signoff` passed all 25 steps in one
+run, both levels giving SIGNOFF PASS (28 and 31 checks), and `signoff run
+--release` then gave SIGNOFF PASS on both configurations ([release 1.4
+record](runs/signoff_release_1_4.rst), [figures](runs/release_1_4.rst)). The
+PE inputs keep +16.9 ps of setup at SS and +30.8 ps of hold at FF. No shape
+of either level lies past its outline, not even the kit's rails, and the
+top's VSS drop is back to 1.564%.
 
-**Release 1.3 is the hand-off, commit `34a6d5e`.** It is release 1.2's
+**Release 1.3** is commit `34a6d5e`. It is release 1.2's
 tile and top with the supply shapes at their die edges drawn again inside
 the outline, by a metal-only ECO on both routed layouts (plan, Shapes inside
 the outline). In releases 1.0 to 1.2 the grid's edge rails, V1 arrays and
@@ -71,14 +72,17 @@ judged.
 **Release 1.0** is commit `965be64` ([release 1.0
 record](runs/signoff_release.rst)), with the same corner as release 1.1.
 
-All four stay buildable at head, and every older flow is kept, since the
+Releases 1.0 to 1.3 stay buildable at head, and every older flow is kept, since the
 gating is off unless a design file sets it: at `1030835` the release tile and
 the ECO top synthesize to byte-identical netlists, and no older layout stage
 reads a changed file. `make flow` builds release 1.0's layouts, `make
 eco-flow` release 1.1's ECO top from them, `make respin-flow` release 1.2's
 top and `make edge-flow` release 1.3's levels from release 1.2's. `git
 checkout` of a release's commit (`965be64`, `9115006`, `64822e7`, `34a6d5e`)
-and `make signoff` rebuild and sign off that release as it was.
+and `make signoff` rebuild and sign off that release as it was, and `git
+checkout 3227617` with `make signoff` does the same for release 1.4. Since
+`0cbd1e6` each level's GDS merge also waits on a stamp of its LEF and GDS
+lists; the older levels' merges were not run again after that change.
 
 ## Targets and results
 
@@ -125,7 +129,7 @@ are estimates. Release 1.3's figures are in brackets
 
 ## Closed and open
 
-Release 1.4, at `3227617`:
+Release 1.4, at `3227617` (figures from the recorded runs, equal in the release runs):
 - Closed: the power goals (tile 9.600 mW, top 172.22 mW), both levels'
   SIGNOFF PASS in their recorded runs, the PE window (+16.9 / +30.8 ps) and
   every other figure of the table above, the outline with the kit's waiver off
@@ -134,8 +138,9 @@ Release 1.4, at `3227617`:
   the tile's die and 36.5% of the top's), the port traces of both RTLs (12 of 12
   runs the same) and the fill-gate toggle check with their demos, and the own
   checks of the release record.
-- Open: `make signoff` on a clean checkout and the `--release` runs (in
-  progress); top DRC seeds past 3; glitch power at the fill gates
+- Also closed: `make signoff` on a clean checkout of `3227617` (25 of 25
+  steps in one run) and the `--release` runs of both configurations.
+- Open: top DRC seeds past 3; glitch power at the fill gates
   (review P2); the port traces at depths other than 30 (P4); a gate that
   closes a cycle late (P5).
 
@@ -202,7 +207,8 @@ sign-off. Only `SIGNOFF PASS` is signed off.
   `make lp-handoff` writes its set to `build/handoff_lp/`, `make lp-checks`
   runs its own checks, `make outline-check-lp` the outline check with the
   kit's waiver off, `make lp-port-traces` and `make lp-fill-gate` the bench
-  checks of the gating, and `make signoff` signs off release 1.4.
+  checks of the gating, `make lp-drc-seeds` and `make lp-drc-coverage` the
+  further DRC draws and their union, and `make signoff` signs off release 1.4.
 - `make edge-flow` lays out the tile and the respin top from the RTL and
   runs release 1.3's edge stages on both (`build/flow/`), and `make
   edge-handoff` writes release 1.3's set to `build/handoff_edge/`. `make
@@ -211,7 +217,7 @@ sign-off. Only `SIGNOFF PASS` is signed off.
 - `make signoff` rebuilds release 1.4's tile and top, runs the sign-off
   command on both with the own checks beside the top's run; with
   `SIGNOFF_RECORD=1` it writes both configurations' figures to
-  `runs/signoff.csv`. Release 1.3 is signed off from its commit.
+  `runs/signoff.csv`. Releases 1.0 to 1.3 are signed off from their commits.
 - `make edge-checks` runs the own checks on release 1.3 (`make
   respin-checks` on release 1.2's top), `make outline-check` the outline
   check and `make outline-check-release-1-2` the same on release 1.2, where
