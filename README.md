@@ -243,5 +243,5 @@ then the outline checks that must fail on release 1.3 (waiver off) and
 release 1.2; and sign-off's early checks on the placed tile and top. It
 leaves the sign-off runs, flat timing, the IR sum, the read-back of the
 views and the clock branches to `make signoff`. On a fresh clone of
-`fc5de25` with an empty `HOME`, `.ci/run` passed 31 of 31 steps in 22
+`462de8e` with an empty `HOME`, `.ci/run` passed 31 of 31 steps in 19
 minutes; later commits change documents only.
