@@ -661,7 +661,26 @@
    task automatic run_ctrl_reset();
      logic [31:0] data;
      int unsigned fills_before;
-@@ -1413,9 +2047,31 @@
+@@ -1379,6 +2013,18 @@
+       endcase
+       fills_before = fills_booked;
+ 
++      // Master fields at the reset
++      // The master drops its request at the reset and shows other fields at
++      // once. Here they form a write that stops traffic, which no access asked for.
++      fork
++        begin
++          @(negedge ctrl_clk);
++          ctrl_we = 1'b1;
++          ctrl_addr = REG_MODE;
++          ctrl_wdata = 32'h0;
++        end
++      join_none
++
+       // Control reset
+       @(negedge ctrl_clk);
+       ctrl_rst_n = 1'b0;
+@@ -1413,9 +2059,31 @@
      reg_write(REG_MODE, 32'h1);
      gbuf_set(1'b1, MASK_RANDOM, 0, 1, 400);
      wait_cycles(500);
@@ -693,7 +712,7 @@
    // Core reset at each phase of a control access
    task automatic run_ctrl_core_reset();
      logic [31:0] data;
-@@ -1893,6 +2549,7 @@
+@@ -1893,6 +2561,7 @@
        "unicast_window": run_unicast_window();
        "core_reset": run_core_reset();
        "ctrl_reset": run_ctrl_reset();

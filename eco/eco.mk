@@ -1,7 +1,8 @@
-# CONTROL RESET FLUSH
-# The change to the control port's reset, as patches of the released RTL and bench. The patched
-# copies, their synthesis and the layout change live under build/, and the released sources
-# and flow stay as they are.
+# CONTROL PORT CHANGES
+# The changes to the control port since release 1.0, as patches of the released RTL and bench: the
+# control reset flush (rtl.patch) and the accept edge that needs the request still up
+# (ctrl_req.patch), with the bench's cases for both (bench.patch). The patched copies and their
+# synthesis live under build/, and the released sources stay as they are.
 ifndef SYNTH
 include tools/tools.mk
 endif
@@ -11,20 +12,23 @@ ECO_ROOT := build/eco
 ECO_SRC := $(ECO_ROOT)/src
 ECO_FLOW := $(FLOW_ROOT)/operand_buffet_eco
 ECO_RTL_PATCH := eco/rtl.patch
+ECO_CTRL_PATCH := eco/ctrl_req.patch
 ECO_BENCH_PATCH := eco/bench.patch
 ECO_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # PATCHED SOURCES
-# A fresh copy of rtl/, sim/ and tb/ with both patches applied, remade when any input changes
+# A fresh copy of rtl/, sim/ and tb/ with the three patches applied, remade when any input changes
 $(ECO_SRC)/inputs.stamp: flow-stamp-force
 	@mkdir -p $(ECO_SRC)
-	@$(PYTHON) flow/stamp.py $@ $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(sort $(wildcard rtl/*.sv sim/*.sv)) tb/operand_buffet_tb.sv
+	@$(PYTHON) flow/stamp.py $@ $(ECO_RTL_PATCH) $(ECO_CTRL_PATCH) $(ECO_BENCH_PATCH) \
+		$(sort $(wildcard rtl/*.sv sim/*.sv)) tb/operand_buffet_tb.sv
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.stamp
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/sim $(ECO_SRC)/tb $(ECO_SRC)/released_rtl
 	cp -r rtl sim tb $(ECO_SRC)/
 	cp -r rtl $(ECO_SRC)/released_rtl
 	cd $(ECO_SRC) && patch -p0 --no-backup-if-mismatch < $(CURDIR)/$(ECO_RTL_PATCH)
+	cd $(ECO_SRC) && patch -p0 --no-backup-if-mismatch < $(CURDIR)/$(ECO_CTRL_PATCH)
 	cd $(ECO_SRC) && patch -p0 --no-backup-if-mismatch < $(CURDIR)/$(ECO_BENCH_PATCH)
 	touch $@
 

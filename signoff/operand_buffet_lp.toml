@@ -5,7 +5,7 @@ design = "designs/operand_buffet_lp.json"
 flow = "build/flow"                # the flow's build folder, -D flow=... for another
 
 [files]
-synth = "$flow/operand_buffet_eco/synth/operand_buffet.v"    # release 1.1's RTL, synthesized
+synth = "$flow/operand_buffet_eco/synth/operand_buffet.v"    # the patched RTL, synthesized
 def = "$flow/operand_buffet_lp/final.def"
 gds = "$flow/operand_buffet_lp/final.gds"
 
@@ -75,7 +75,7 @@ reason = "control reset flush: the flush request crosses to clk and its acknowle
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl_port.hold_addr", "u_ctrl_port.hold_we", "u_ctrl_port.hold_wdata"]
-reason = "address and write data load only when a request is accepted, which waits after a control reset until the clk side has shown its request synchronizer low and its acknowledge down, and the core takes them only in the access cycle that the synchronized request starts"
+reason = "address and write data load only at the edge that accepts a request, which needs ctrl_req still high, so they hold the fields that the master keeps stable from the rise of ctrl_req until ctrl_ack; after a control reset no request is accepted until the clk side has shown its request synchronizer low and its acknowledge down, and the core takes them only in the access cycle that the synchronized request starts"
 
 [[crossing]]
 scheme = "qualified"
@@ -110,4 +110,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/flush_no_drain.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/accept_without_request.patch"
 fails = "bench"
