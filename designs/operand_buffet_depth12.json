@@ -1,27 +1,27 @@
 {
   "top": "operand_buffet",
   "files": [
-    "rtl/buffet_pkg.sv",
-    "rtl/sync_2ff.sv",
-    "rtl/reset_sync.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sram_256x128.sv",
-    "rtl/child_read_group.sv",
-    "rtl/child_request_buffer.sv",
-    "rtl/child_buffet.sv",
-    "rtl/tile_fill.sv",
-    "rtl/buffet_tile.sv",
-    "rtl/fill_port.sv",
-    "rtl/line_store.sv",
-    "rtl/mask_read_port.sv",
-    "rtl/mask_store.sv",
-    "rtl/drain.sv",
-    "rtl/multicast.sv",
-    "rtl/retire.sv",
-    "rtl/ctrl_port.sv",
-    "rtl/core_regs.sv",
-    "rtl/march_bist.sv",
-    "rtl/operand_buffet.sv"
+    "build/eco/src/rtl/buffet_pkg.sv",
+    "build/eco/src/rtl/sync_2ff.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/sram_256x128.sv",
+    "build/eco/src/rtl/child_read_group.sv",
+    "build/eco/src/rtl/child_request_buffer.sv",
+    "build/eco/src/rtl/child_buffet.sv",
+    "build/eco/src/rtl/tile_fill.sv",
+    "build/eco/src/rtl/buffet_tile.sv",
+    "build/eco/src/rtl/fill_port.sv",
+    "build/eco/src/rtl/line_store.sv",
+    "build/eco/src/rtl/mask_read_port.sv",
+    "build/eco/src/rtl/mask_store.sv",
+    "build/eco/src/rtl/drain.sv",
+    "build/eco/src/rtl/multicast.sv",
+    "build/eco/src/rtl/retire.sv",
+    "build/eco/src/rtl/ctrl_port.sv",
+    "build/eco/src/rtl/core_regs.sv",
+    "build/eco/src/rtl/march_bist.sv",
+    "build/eco/src/rtl/operand_buffet.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,13 +51,24 @@
   "bench": {
     "top": "operand_buffet_tb",
     "files": [
-      "tb/operand_buffet_tb.sv"
+      "build/eco/src/tb/operand_buffet_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=masks",
+      "+test=rows",
+      "+test=drain_stall",
+      "+test=unicast_window",
+      "+test=core_reset",
+      "+test=ctrl_reset",
+      "+test=ctrl_core_reset",
+      "+test=march",
+      "+test=march_fault +stuck_instance=u_sram_5 +stuck_word=171 +stuck_bit=77 +stuck_value=1 +stuck_instance_b=u_sram_6 +stuck_word_b=84 +stuck_bit_b=70 +stuck_value_b=0 +stuck_each=1",
+      "+test=modes",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",
@@ -82,6 +93,7 @@
     "documents": []
   },
   "defines": [
-    "CHILD_DEPTH_ENTRIES=12"
+    "CHILD_DEPTH_ENTRIES=12",
+    "BUFFET_FILL_GATING=1"
   ]
 }

@@ -46,7 +46,9 @@ First review
      - The send decision drives the SRAM address, one spine register, and the
        arriving credits are counted inside the send decision. The loop is 11
        cycles (plan, Cycle budgets).
-     - ``workload`` at the chosen depth and the depth-12 extra bench
+     - ``workload`` at the chosen depth, and the depth-12 extra bench: every
+       run of the bench on the delivered RTL (patched, with the fill gating)
+       at depth 12
    * - R4
      - Counted from the shrinking request, the shrink took 11 cycles to free
        parent space, against 8.
@@ -844,12 +846,15 @@ X after reset are unaffected.
        that before and after compare. Both sums are in the power record.
      - ``runs/power_breakdown.rst``
    * - P4
-     - "Every port unchanged" rests on simulation at depth 30: the gated RTL
-       never runs at depth 12 or at a depth with a short last group.
+     - "Every port unchanged" rests on simulation at depth 30: the port traces
+       of the two RTLs are compared at no other depth, and the gated RTL never
+       runs at a depth with a short last group.
      - moderate
      - The port traces cover depth 30, the built depth. No proof of the two
        RTLs' equality was made.
-     - ``make lp-port-traces``; other depths not run
+     - ``make lp-port-traces``; the depth-12 extra bench runs the gated RTL at
+       depth 12 (two full groups) with the bench's own checks, not a trace
+       comparison; other depths not run
    * - P5
      - The toggle monitor excuses every change in the cycle after a group's
        last write, so a gate that closes one cycle late passes it and the
