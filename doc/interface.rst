@@ -114,7 +114,9 @@ Normal operation
 
 A PE row issues read requests with ``pe_rd_valid``, ``pe_rd_offset`` and
 ``pe_rd_shrink``. ``pe_rd_ready`` comes from a register, and at most two taken
-requests wait in the child. Requests are served strictly in order.
+requests wait in the child. Requests are served strictly in order. A request
+is taken at an edge where ``pe_rd_valid`` and ``pe_rd_ready`` are both high.
+Until then the row may change or withdraw it.
 
 The child holds a window of words, those that its tile has received and that
 no shrink has passed. The read head points at the oldest word of the window. A
@@ -135,7 +137,10 @@ A request may wait only for a word whose line comes fewer than 1,024 lines
 after the oldest line that its child holds and has not released, counted in
 the order in which the global buffer offers them. Otherwise the parent can
 fill with unretired lines for other tiles, and the line the request waits for
-can never enter.
+can never enter. Zero-mask lines are not counted. Rows may wait on one another
+only within the same bound: a row that holds back its shrinks until another
+child has a word needs that word's line to come fewer than 1,024 lines after
+the oldest line that the row holds and has not released.
 
 A request with ``pe_rd_shrink`` high advances the read head by one when it is
 served, so the next request already counts from the new head. The entry that
@@ -216,7 +221,9 @@ Control port
 The control port is a four-phase handshake on ``ctrl_clk``:
 
 1. The master drives ``ctrl_we``, ``ctrl_addr`` and ``ctrl_wdata`` and raises
-   ``ctrl_req``. They must stay stable until ``ctrl_ack`` is high.
+   ``ctrl_req``. They must stay stable from the rise of ``ctrl_req`` until
+   ``ctrl_ack`` is high, and are free while ``ctrl_req`` is low, in a control
+   reset too.
 2. The block performs the access and raises ``ctrl_ack``. For a read,
    ``ctrl_rdata`` is valid while ``ctrl_ack`` is high.
 3. The master drops ``ctrl_req``.
@@ -224,8 +231,10 @@ The control port is a four-phase handshake on ``ctrl_clk``:
 
 The request and the acknowledge cross between the clocks through two-flop
 synchronizers. Address, write data and read data cross as qualified data,
-held stable by the handshake. An access takes about 6 ``ctrl_clk`` cycles
-from request to acknowledge and as many to return to idle.
+held stable by the handshake. An access takes 5 ``ctrl_clk`` cycles from
+request to acknowledge with the functional clocks, 7 with ``clk`` at the
+``ctrl_clk`` frequency and 10 at half of it, one more when a synchronizer takes
+a change late, and as many to return to idle.
 
 Registers
 ---------
@@ -239,7 +248,8 @@ address  name            access  contents
 0x00     ``MODE``        RW      bit 0 ``traffic_enable``, reset 1
 0x01     ``STATUS``      RO      bit 0 ``parent_empty``, bit 1 ``march_busy``,
                                  bit 2 ``march_done``, bit 3 ``march_pass``,
-                                 bits 26:16 ``lines_held`` (0 to 1024)
+                                 bits 26:16 ``lines_held`` (0 to 1024), see
+                                 below
 0x02     ``ERROR``       RW1C    bit 0 ``zero_mask``, bit 1 ``enable_refused``,
                                  bit 2 ``march_refused``, bit 3
                                  ``offset_range``; sticky, reset 0
@@ -248,11 +258,15 @@ address  name            access  contents
 0x05     ``CONFIG``      RO      bits 7:0 ``CHILD_DEPTH``, bits 15:8
                                  ``PE_CREDITS``
 0x08+m   ``FAIL_ADDR``   RO      macro m: bits 7:0 first failing word address,
-                                 bit 31 valid
+                                 bit 31 valid; bits 7:0 read 0 while bit 31 is
+                                 low
 =======  ==============  ======  ============================================
 
-``parent_empty`` is high when the parent holds no line and nothing is in
-flight between the fill port and the SRAM. ``march_done`` is set when a March
+``lines_held`` counts each line with a destination from the edge after it is
+taken until it retires. ``parent_empty`` is high when the parent holds no line
+and nothing is in flight between the fill port and the SRAM: it is low while
+``lines_held`` is not 0, and also in the cycle after any line is taken, a
+zero-mask line included. ``march_done`` is set when a March
 ends and cleared when the next one starts. ``march_pass`` is valid while
 ``march_done`` is high and is set when no macro failed.
 
@@ -265,7 +279,8 @@ March test
 The March test is March C- on all eight macros at once, with all-zero and
 all-one words: (w0) up, (r0, w1) up, (r1, w0) up, (r0, w1) down, (r1, w0) down,
 (r0) up. A macro fails at the first read that differs from the expected word
-in any bit, and its first failing address is kept.
+in any bit, and its first failing address is kept. A March takes 2,564 ``clk``
+cycles from its start to ``march_done``.
 
 A write to ``MARCH`` starts the test only when ``traffic_enable`` is low, the
 parent is empty and no March runs. Otherwise the start is refused, nothing
@@ -307,8 +322,12 @@ A core reset alone clears every line, pointer, counter and core register.
 Words in flight are lost, the children are empty, the register-file credit
 counters return to ``PE_CREDITS``, and ``MODE`` returns to traffic enabled.
 The PE array must be reset with the core, since its register files must hold
-``PE_CREDITS`` free slots again. ``gbuf_ready`` and ``pe_rd_ready`` stay low
-until the reset has ended at that level. No data port takes a transfer while
+``PE_CREDITS`` free slots again. From the fall of ``rst_n`` the register files
+drop every word that they hold or still receive, and return no credit for any
+of them. ``gbuf_ready`` and ``pe_rd_ready`` stay low until the reset has ended
+at that level. The stretch counts from the release: ``gbuf_ready`` can first be
+high at the 10th rising ``clk`` edge after the pin rises (the 11th when the
+rise falls close to an edge), and ``pe_rd_ready`` 4 edges later. No data port takes a transfer while
 the logic behind it is in reset.
 
 The control handshake survives a core reset. The ``clk`` side of the handshake
@@ -339,21 +358,23 @@ clocks, and with ``clk`` stopped.
 * An access in progress is abandoned and returns nothing to the master. If
   the core has not performed it yet, the core performs it once, in full, or
   not at all. It never performs part of it, never performs it twice and never
-  mixes it with the next access.
+  mixes it with the next access. The master drops ``ctrl_req`` before
+  ``ctrl_rst_n`` rises. A request high after that is a new access.
 * After the reset the port completes a flush with the ``clk`` side before it
   takes a request. The flush ends once the core side has seen the abandoned
   request low and dropped its acknowledge. A request raised during the flush
   waits at the port, and is then performed exactly once and acknowledged as
   usual.
-* The flush makes the first request after a reset slower. Raised in the
-  first cycle after the reset, it is acknowledged 11.5 to 12.5 ``ctrl_clk``
-  cycles later with the functional clocks, 17.5 to 18.5 with ``clk`` at the
-  ``ctrl_clk`` frequency and 25.5 to 26.5 with ``clk`` at half of it, against
-  about 6 for any other request (the bench's ratio cases, recorded in
-  ``runs/control_flush.rst``). Each synchronizer that takes a change one
-  edge late adds a cycle of its own clock. With the bench's random
-  synchronizer model the first request took up to 16.5, 25.5 and 34.5
-  ``ctrl_clk`` cycles at the three ratios (``runs/synchronizer_model.rst``).
+* The flush makes the first request after a reset slower. Counted from a
+  request raised half a ``ctrl_clk`` cycle after the first rising edge that
+  follows the pin's rise, to the rising edge after which ``ctrl_ack`` is high,
+  it takes 12.5 ``ctrl_clk`` cycles with the functional clocks, 18.5 with
+  ``clk`` at the ``ctrl_clk`` frequency and 25.5 to 26.5 with ``clk`` at half
+  of it (the bench's ratio cases, in the run record "Functional ECO: control
+  reset flush"). Each synchronizer that takes a change one edge late adds a
+  cycle of its own clock. With the bench's random synchronizer model the first
+  request took up to 16.5, 25.5 and 34.5 ``ctrl_clk`` cycles at the three
+  ratios (run record "Synchronizer model").
 * While ``clk`` is stopped the flush cannot end, so the next request waits
   until ``clk`` runs. It is never lost or merged with the abandoned access,
   which the core may still perform when ``clk`` starts again.
