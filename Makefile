@@ -39,7 +39,7 @@ early: flow
 	signoff run signoff/operand_buffet.toml --early build/flow/operand_buffet/place.def --out build/signoff/early_operand_buffet
 
 # SIGN-OFF
-# Builds release 1.4's tile and top to GDS and the hand-off views, then runs the sign-off command
+# Builds release 1.5's tile and top to GDS and the hand-off views, then runs the sign-off command
 # on both and the project's own checks. Its failures are the next work.
 signoff: lp-handoff
 	scripts/signoff_all.sh

@@ -94,9 +94,9 @@ own registers; each SRAM has a clock buffer of its own beside its pin. The
 chain is sized so that the tiles' flip-flops lag the top's reference
 register by nearly the same at SS and FF, which sets the window of the PE
 inputs (Operand buffet hierarchy, Clocking).
-Release 1.4's top has five buffers in that chain, as its tree around the
-release 1.4 tile came out later at its registers (plan, PE window of release
-1.4).
+The top of releases 1.4 and 1.5 has five buffers in that chain, as its tree
+around the release 1.4 tile came out later at its registers (plan, PE window
+of release 1.4).
 
 =============================  ============  =================  =========================================
 figure                         limit         value              run
@@ -157,7 +157,10 @@ Control reset (``ctrl_rst_n``):
 * The pin must be low across at least four ``ctrl_clk`` rising edges.
 * Alone it returns the ``ctrl_clk`` side to idle with ``ctrl_ack`` and
   ``ctrl_rdata`` low and leaves the core registers as they were. An access in
-  progress is abandoned and performed once or not at all. The port then
+  progress is abandoned and performed once or not at all. The master drops
+  ``ctrl_req`` before the pin rises, and may drive any fields while
+  ``ctrl_req`` is low: from release 1.5 the port takes the fields only at an
+  edge where ``ctrl_req`` is high (Interface, Control port). The port then
   completes a flush with the ``clk`` side before it takes the next request,
   which is delayed but never lost, merged or performed twice.
 * These rules hold at any ratio of ``clk`` to ``ctrl_clk``. With ``clk``
@@ -235,7 +238,7 @@ its group's gates open, so a stuck-at-1 fault on a group's enable or on one
 gate's enable input changes no captured value: about 1,300 such sites a tile
 are redundant by design and cost only power.
 
-Release 1.4's tile holds SLVT cells: the logic behind its PE inputs and the
+The tile of releases 1.4 and 1.5 holds SLVT cells: the logic behind its PE inputs and the
 hold buffers on them, 1,102 of its 23,410 cells (4.7%), so its GDS draws the
 kit's SLVT implant as the top's SLVT clock buffers do. Its PE inputs keep
 14 ps of hold at FF beyond their 45 ps early budget.

@@ -1,9 +1,10 @@
-# RELEASE 1.4: POWER AT THE WORKLOAD
+# RELEASES 1.4 AND 1.5: POWER AT THE WORKLOAD, AND THE CONTROL PORT'S ACCEPT EDGE
 # The tile's RTL with the fill word gated per group of entries (BUFFET_FILL_GATING, set by
 # designs/buffet_tile_lp.json), synthesized and placed and routed again from the floorplan, and
-# the top (release 1.1's RTL, the respin's settings) placed and routed again around it. Both keep
+# the top (the patched RTL, the respin's settings) placed and routed again around it. Both keep
 # their rows off the north and south edges. The top takes the new tile's views by the tile's name
-# from a folder of links. Releases 1.0 to 1.3 keep their folders.
+# from a folder of links. Release 1.5 is this flow on the patched RTL with the control port's
+# accept change (eco/ctrl_req.patch); release 1.4 is the same flow at its commit, without it.
 LP_TILE := buffet_tile_lp
 LP_TOP := operand_buffet_lp
 LP_TILE_FLOW := $(FLOW_ROOT)/$(LP_TILE)
@@ -94,7 +95,7 @@ lp-layout: $(LP_TILE_FLOW)/final.gds $(LP_TOP_FLOW)/final.gds $(LP_TILE_VIEWS) $
 lp-flow: lp-top $(foreach level,$(LP_TILE) $(LP_TOP),$(FLOW_ROOT)/$(level)/place.png $(FLOW_ROOT)/$(level)/final.png)
 
 # HAND-OFF
-# Release 1.4's set: both levels' GDS, abstracts, timing views in func and shift at SS, TT and FF,
+# Release 1.5's set: both levels' GDS, abstracts, timing views in func and shift at SS, TT and FF,
 # netlists, parasitics and constraints
 LP_HANDOFF := build/handoff_lp
 lp-handoff: lp-flow
@@ -114,8 +115,8 @@ lp-pictures:
 	$(foreach level,$(LP_TILE) $(LP_TOP),$(foreach stage,place final,\
 		$(call record_picture,$(level),$(FLOW_ROOT)/$(level)/$(stage).def,runs/$(level)_$(stage).jpg) &&)) true
 
-# OWN CHECKS ON RELEASE 1.4
-# The respin's checks, pointed at release 1.4's top and tile, their sign-off runs and folders of
+# OWN CHECKS ON RELEASE 1.5
+# The respin's checks, pointed at release 1.5's top and tile, their sign-off runs and folders of
 # their own. The RTL checks and benches take the design file's define.
 LP_DEFINES := BUFFET_FILL_GATING=1
 LP_CHECK_VARS := ECO_FLOW=$(LP_TOP_FLOW) ECO_TILE=$(LP_TILE_FLOW) ECO_CHECKS=build/lp/checks \
@@ -158,7 +159,7 @@ lp-pe-report: $(LP_TOP_FLOW)/final.odb
 	@grep -h "^PE_REPORT\|^PE_WINDOW" $(LP_TOP_FLOW)/pe_report_*.log
 
 # DRC SAMPLES
-# Sign-off's drc check with further seeds on both levels of release 1.4, each in its own folder,
+# Sign-off's drc check with further seeds on both levels of release 1.5, each in its own folder,
 # after make signoff, and the share of each die that the union of the drawn windows covers, the
 # sign-off runs' default draws included (a measurement, not a check). LP_DRC_SEEDS, LP_DRC_TOP_SEEDS
 # and LP_DRC_JOBS set the draws and each run's jobs.
