@@ -79,6 +79,8 @@ p2        operand_buffet  final          +11.8   0         +7.3    0         0  
 p3        buffet_tile     final          +4.8    0         +3.8    0         0          5,018 um2
 p3        operand_buffet  final          -7.0    -58       +13.6   0         0          79,130 um2
 p4        operand_buffet  final          +10.0   0         +13.7   0         0          78,812 um2
+p5        operand_buffet  route          +26.3   0         +10.3   --        0          78,569 um2
+p5        operand_buffet  final          +25.9   0         +11.7   --        0          78,594 um2
 ========  ==============  =============  ======  ========  ======  ========  =========  ===========
 
 The top's area includes the eight macros and the eight tiles. Records of the
@@ -131,6 +133,14 @@ passes it, the PE inputs at +30.8 ps hold and +16.9 ps setup. p3's tile and
 p4's top are release 1.4's recorded runs, and a rebuild of p3's tile with the
 same files gave the same DEF, netlist and parasitics. ``release_1_4.rst``
 records the runs.
+
+p5 is release 1.5's top: release 1.4's flow on the patched RTL with the
+control port's accept change, around p3's tile (``release_1_5.rst``). Global
+routing at the clock tree stage reported an overflow of 66 before its
+rerouting passes, which reported no figure after them; detailed routing
+ended with no violation. Its first run, not kept, lost 62.5 ps of setup in
+the ECO stage to ``repair_design`` and was built again with the stage's
+buffer for a few slew misses.
 
 The releases are recorded in ``signoff_release.rst``,
 ``signoff_release_1_1.rst``, ``signoff_release_1_2.rst``,

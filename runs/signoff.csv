@@ -147,19 +147,19 @@ operand_buffet_lp,bench_parent_to_child_cycles,4
 operand_buffet_lp,bench_shrink_to_free_cycles,8
 operand_buffet_lp,bench_window_end_ns,1729.14
 operand_buffet_lp,bench_window_start_ns,349.14
-operand_buffet_lp,cell_area_um2,8460.42
+operand_buffet_lp,cell_area_um2,8242.16
 operand_buffet_lp,core_area_um2,122274
 operand_buffet_lp,die_area_um2,122489
 operand_buffet_lp,excepted_endpoints,25844
 operand_buffet_lp,exceptions,18
-operand_buffet_lp,hold_slack_ns,0.013108
+operand_buffet_lp,hold_slack_ns,0.010965
 operand_buffet_lp,max_delays_ns,15.6896
 operand_buffet_lp,period_ns,0.6896
-operand_buffet_lp,power_mw,172.216
-operand_buffet_lp,setup_slack_ns,0.009784
-operand_buffet_lp,synth_cells,30970
+operand_buffet_lp,power_mw,170.461
+operand_buffet_lp,setup_slack_ns,0.027511
+operand_buffet_lp,synth_cells,30959
 operand_buffet_lp,timed_endpoints,72924
-operand_buffet_lp,wire_length_um,856933
+operand_buffet_lp,wire_length_um,865800
 operand_buffet_respin,bench_child_read_latency_cycles,2
 operand_buffet_respin,bench_child_reads_per_cycle,32
 operand_buffet_respin,bench_cycles,8415
