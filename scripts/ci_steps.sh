@@ -53,8 +53,8 @@ small_checks() {
   step small fill-gate-demo make lp-fill-gate-demo
 }
 
-# The hand-off set's layouts: release 1.4's tile and top. Sign-off's early runs start as soon as
-# their placed layout is there. Release 1.2's layouts, which the outline check must fail, follow.
+# The hand-off set's layouts: release 1.5's tile and top. Sign-off's early runs start as soon as
+# their placed layout is there. The respin flow's layouts, which the outline check must fail, follow.
 early() {
   while [ ! -e "$(dirname "$2")/cts.stamp" ] && [ ! -e "$log_dir/layout.stopped" ]; do sleep 10; done
   step "early_$1" "early-$1" signoff run "$3" --early "$2" -j 2 --out "build/signoff/ci_early_$1"
@@ -75,7 +75,7 @@ layout() {
   step layout scan-shift-demo make scan-shift-demo
 }
 
-# The patched sources come first: release 1.4's design files, its synthesis and its benches read
+# The patched sources come first: release 1.5's design files, its synthesis and its benches read
 # them, and two groups that made them at once would patch one copy twice
 step small eco-sources make eco-sources
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of release 1.4's tile and top, and the project's own checks. Every
+# Sign-off of release 1.5's tile and top, and the project's own checks. Every
 # step runs, and the last line counts the passed and failed ones.
 set -u
 cd "$(dirname "$0")/.."
@@ -30,7 +30,7 @@ step() {
 }
 
 # SIGN-OFF COMMAND
-# Release 1.4's tile, then its top beside the own checks that read neither run. SIGNOFF_RECORD=1
+# Release 1.5's tile, then its top beside the own checks that read neither run. SIGNOFF_RECORD=1
 # writes both levels' figures to runs/signoff.csv.
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then record=(--record); fi

@@ -1,6 +1,6 @@
-# Release 1.4's top: release 1.1's RTL around release 1.4's tiles, placed and routed again with
-# the respin's floorplan, grid, clock tree and spare cells, and its rows kept off the north and
-# south edges
+# The top of releases 1.4 and 1.5: the patched RTL around release 1.4's tiles, placed and routed
+# again with the respin's floorplan, grid, clock tree and spare cells, and its rows kept off the
+# north and south edges
 source flow/operand_buffet_respin/settings.tcl
 
 # OUTLINE
