@@ -106,6 +106,25 @@ The tile's run wrote the same figures to ``runs/signoff.csv`` as release
 1.4's; a build of it from an empty folder gave the same DEF, netlist and
 parasitics. The faults check includes ``accept_without_request``.
 
+Release runs
+------------
+
+On a clean checkout of ``41eff0d`` with the locked files beside it (the
+make signoff beside a rebuild of the top in the working tree, the
+``--release`` runs beside three DRC draws of the working tree's top):
+``make lp-handoff`` built both levels to the same
+final DEF, netlist and parasitics as the recorded runs; ``make signoff``
+then passed all 25 steps in 48 minutes, both levels giving SIGNOFF PASS (28
+and 31 checks, the record check 25 of 25 on each); after it ``signoff run
+--release`` gave::
+
+    SIGNOFF PASS buffet_tile_lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS operand_buffet_lp: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The ``--release`` runs took 13 and 42 minutes; the top's figures equal the
+recorded run's but for the bench's simulation time. Excerpts:
+``reports/release_1_5_signoff.txt`` and ``reports/release_1_5_release.txt``.
+
 Figures against release 1.4
 ---------------------------
 

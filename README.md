@@ -11,28 +11,41 @@ clocking, spare cells, power), `interface.rst` (ports, registers, concurrent
 requests, resets), `design_review.rst` (review findings and the test of each)
 and `integration.rst` (the block as chip integration sees it).
 
-<img src="runs/operand_buffet_lp_final.jpg" alt="Routed top level of release 1.4" width="450">
+<img src="runs/operand_buffet_lp_final.jpg" alt="Routed top level of release 1.5" width="450">
 
 ## Releases
 
-**Release 1.4 is the hand-off, commit `3227617`.** It gates the fill word
-per group of six entries in each child buffet (`BUFFET_FILL_GATING`, plan,
-Power recovery) and places and routes both levels again from that RTL, with
-their rows one row off the north and south die edges (`make lp-flow`, `make
-lp-handoff` to `build/handoff_lp/`). The tile's ECO stage puts the logic
+**Release 1.5 is the hand-off, commit `41eff0d`.** It mends a control reset
+fault: a request that the master dropped at a control reset could still be
+accepted one `ctrl_clk` edge later, in the edges before the port's reset
+synchronizer had acted, with the fields that the master drove after it, and
+the core then performed that access (a read of `CONFIG` as a write of `MODE`
+= 1). The port now accepts only at an edge where `ctrl_req` is still high
+(`eco/ctrl_req.patch` on the patched RTL; Interface, Control port). The top
+is laid out again in release 1.4's flow from that RTL (`make lp-flow`, `make
+lp-handoff` to `build/handoff_lp/`); the tile is release 1.4's, built from
+the same files to the same DEF. The bench's `ctrl_reset` run, whose master
+now drops its request at the reset and shows a write of `MODE` = 0, fails on
+release 1.4's RTL and passes on release 1.5's. On a clean checkout of
+`41eff0d`, `make signoff` passed all 25 steps, both levels giving SIGNOFF
+PASS (28 and 31 checks), and `signoff run --release` then gave SIGNOFF PASS on both configurations.
+The top's power at the workload is 170.46 mW (goal 180.0) and its PE
+inputs keep +37.2 ps of setup at SS and +17.3 ps of hold at FF ([release 1.5
+record](runs/release_1_5.rst)).
+
+**Release 1.4** is commit `3227617`. It gates the fill word per group of six
+entries in each child buffet (`BUFFET_FILL_GATING`, plan, Power recovery)
+and places and routes both levels again from that RTL, with their rows one
+row off the north and south die edges. The tile's ECO stage puts the logic
 behind the PE inputs and their hold buffers in SLVT, and the top keeps five
 SLVT buffers ahead of its register root (plan, PE window of release 1.4). At
-the workload sign-off's power check gives **9.600 mW a tile, against 12.31 mW
-in release 1.3** (goal 10.5), and **172.22 mW for the top, against 192.50
-mW** (goal 180.0); the entries' flops (-2.08 mW a tile) and the fill-bus
-buffers (-0.82 mW) moved most ([power breakdown](runs/power_breakdown.rst)).
-On a clean checkout of `3227617`, `make signoff` passed all 25 steps in one
-run, both levels giving SIGNOFF PASS (28 and 31 checks), and `signoff run
---release` then gave SIGNOFF PASS on both configurations ([release 1.4
-record](runs/signoff_release_1_4.rst), [figures](runs/release_1_4.rst)). The
-PE inputs keep +16.9 ps of setup at SS and +30.8 ps of hold at FF. No shape
-of either level lies past its outline, not even the kit's rails, and the
-top's VSS drop is back to 1.564%.
+the workload sign-off's power check gives 9.600 mW a tile, against 12.31 mW
+in release 1.3 (goal 10.5), and 172.22 mW for the top, against 192.50 mW
+(goal 180.0) ([power breakdown](runs/power_breakdown.rst)). On a clean
+checkout of `3227617`, `make signoff` passed all 25 steps and `signoff run
+--release` gave SIGNOFF PASS on both configurations ([release 1.4
+record](runs/signoff_release_1_4.rst), [figures](runs/release_1_4.rst)). It
+has the control reset fault above.
 
 **Release 1.3** is commit `34a6d5e`. It is release 1.2's
 tile and top with the supply shapes at their die edges drawn again inside
@@ -72,77 +85,87 @@ judged.
 **Release 1.0** is commit `965be64` ([release 1.0
 record](runs/signoff_release.rst)), with the same corner as release 1.1.
 
-Releases 1.0 to 1.3 stay buildable at head, and every older flow is kept, since the
-gating is off unless a design file sets it: at `1030835` the release tile and
-the ECO top synthesize to byte-identical netlists, and no older layout stage
-reads a changed file. `make flow` builds release 1.0's layouts, `make
-eco-flow` release 1.1's ECO top from them, `make respin-flow` release 1.2's
-top and `make edge-flow` release 1.3's levels from release 1.2's. `git
-checkout` of a release's commit (`965be64`, `9115006`, `64822e7`, `34a6d5e`)
-and `make signoff` rebuild and sign off that release as it was, and `git
-checkout 3227617` with `make signoff` does the same for release 1.4. Since
-`0cbd1e6` each level's GDS merge also waits on a stamp of its LEF and GDS
-lists; the older levels' merges were not run again after that change.
+At head, `make flow` still builds release 1.0's layouts from `rtl/`, and
+`make lp-flow` release 1.5. The flows of releases 1.1 to 1.3 (`make
+eco-flow` with `flow/control_flush.tcl`, `make respin-flow`, `make edge-flow`
+with `flow/edge_eco.tcl`) and their configurations stay in the tree; at head
+they read the patched RTL with the control port change, so they no longer
+rebuild those releases, and `make signoff` and CI run only what the outline
+checks read of them: release 1.0's tile, the respin top and release 1.3's
+edge stage on the tile, laid out at head with those releases' floorplans and
+grids (the checks fail on the first two as they must). Each release is
+rebuilt and signed off as it was by `git checkout` of its commit
+(`965be64`, `9115006`, `64822e7`, `34a6d5e`, `3227617`) and `make signoff`.
 
 ## Targets and results
 
-Release 1.4's figures below come from the recorded runs of its layouts (tile
-p3, top p4 in [runs](runs/runs.rst)), built from the flow files of `0cbd1e6`,
-and the own checks run on them in the working tree at `0cbd1e6`
-([release 1.4 record](runs/release_1_4.rst)): the flow's reports, the
+Release 1.5's figures below come from its recorded `make signoff` in the
+working tree at `79d2aaf` (top p5 and tile p3 in [runs](runs/runs.rst);
+[release 1.5 record](runs/release_1_5.rst)): the flow's reports, the
 sign-off runs of the tile and of the top, `make lp-pe-report` on the top's
 run, and `make lp-flat-timing`, `lp-clock-branches`, `lp-check-targets`,
-`lp-ir-sum`, `lp-scan-shift`, `lp-eco-bench` and `lp-eco-bench-sync`. PE
-window figures are read per endpoint with the top's run as parasitics and
-reference. Bench figures come from the workload run of the top's sign-off
-bench check. Figures through the macros rest on their placeholder views and
-are estimates. Release 1.3's figures are in brackets
-([release 1.3 record](runs/signoff_release_1_3.rst)).
+`lp-ir-sum`, `lp-scan-shift`, `lp-eco-bench` and `lp-eco-bench-sync` in the
+same run. PE window figures are read per endpoint with the top's run as
+parasitics and reference. Bench figures come from the workload run of the
+top's sign-off bench check. Figures through the macros rest on their
+placeholder views and are estimates. The tile is release 1.4's, and its
+run gave release 1.4's figures. Release 1.4's top figures are in brackets
+([release 1.4 figures](runs/release_1_4.rst)).
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| setup at SS, 689.6 ps, 5% OCV | slack >= 0 | +4.8 ps flow; +16.5 ps sign-off (+13.1) | +10.0 ps flow; +9.8 ps sign-off (+11.0); +10.1 ps flat (+13.08) | flow, sign-off, flat timing |
-| hold at SS and FF | slack >= 0 | +22.1 / +3.8 ps flow; +3.3 ps sign-off (+2.3) | +44.2 / +13.7 ps flow; +13.1 ps sign-off (+9.1); +22.1 / +3.86 ps flat, the FF figure inside a tile (+2.52) | flow, sign-off, flat timing |
-| PE inputs, setup at SS / hold at FF, `func` and `shift` | >= +8 ps | | +16.9 / +30.8 ps in `func`, more than 6 ns / +30.8 ps in `shift` (+21.9 / +9.1 ps) | sign-off slack, per endpoint |
-| whole top, setup at SS / hold at FF | >= +8 ps | | +9.8 / +13.1 ps (+11.0 / +9.1 ps) | sign-off slack |
-| paths between the levels, flat | >= +8 ps | | +13.42 / +38.06 ps, on the PE inputs (+15.4 / +15.1 ps) | clock branches |
-| lag of the tiles' flops behind the reference register, `u_tile_4` and `u_tile_3` | | | 4.6 and 4.9 ps at SS, 3.2 and 5.2 ps at FF (12.9 and 10.0, 20.7 and 19.1 ps) | clock branches |
-| clock insertion | <= 650 ps | 232.5 ps sign-off | 562.9 ps SS flat (574.7 ps) | sign-off, flat timing |
-| clock skew | 60 ps tile, 120 ps block | 37.4 ps flat | 43.7 ps SS flat (57.0 ps) | flat timing |
-| SLVT share of cells | <= 35% | 4.7% (0%) | 2.8% own, 4.3% with the tiles (0.5%) | targets |
-| tile utilization | 62% | 64% placed, within 5% (62%) | | targets |
+| setup at SS, 689.6 ps, 5% OCV | slack >= 0 | +4.8 ps flow; +16.5 ps sign-off | +25.9 ps flow; +27.5 ps sign-off (+9.8); +25.88 ps flat (+10.1) | flow, sign-off, flat timing |
+| hold at SS and FF | slack >= 0 | +22.1 / +3.8 ps flow; +3.3 ps sign-off | +42.7 / +11.7 ps flow; +11.0 ps sign-off (+13.1); +22.13 / +3.86 ps flat, the FF figure inside a tile (+3.86) | flow, sign-off, flat timing |
+| PE inputs, setup at SS / hold at FF, `func` and `shift` | >= +8 ps | | +37.2 / +17.3 ps in `func`, more than 6 ns / +17.3 ps in `shift` (+16.9 / +30.8 ps) | sign-off slack, per endpoint |
+| whole top, setup at SS / hold at FF | >= +8 ps | | +27.5 / +11.0 ps (+9.8 / +13.1 ps) | sign-off slack |
+| paths between the levels, flat | >= +8 ps | | +32.66 / +19.79 ps, on the PE inputs (+13.42 / +38.06 ps) | clock branches |
+| lag of the tiles' flops behind the reference register, `u_tile_4` and `u_tile_3` | | | 29.6 and 26.3 ps at SS, 25.2 and 23.7 ps at FF (4.6 and 4.9, 3.2 and 5.2 ps) | clock branches |
+| clock insertion | <= 650 ps | 232.5 ps sign-off | 572.8 ps SS flat (562.9 ps) | sign-off, flat timing |
+| clock skew | 60 ps tile, 120 ps block | 37.4 ps flat | 76.7 ps SS flat (43.7 ps) | flat timing |
+| SLVT share of cells | <= 35% | 4.7% | 3.0% own, 4.4% with the tiles (2.8%, 4.3%) | targets |
+| tile utilization | 62% | 64% placed, within 5% | | targets |
 | channels between tiles | <= 12 um | | 10.008 to 10.044 um | targets |
-| static IR drop at peak (share of 2.4%) | tile 0.5%, top 1.9% | 0.296% VDD, 0.228% VSS | 1.493% VDD, 1.564% VSS (1.582%, 1.850%) | sign-off ir |
-| IR drop of both levels at 1.25 x peak | <= 3% a rail | | 2.236% VDD, 2.240% VSS (2.311%, 2.639%) | IR sum |
-| power at the workload | goals 10.5 and 180.0 mW | 9.600 mW (12.31 mW) | 172.22 mW (192.50 mW), of it 134.81 mW for the macros and tiles | sign-off power |
+| static IR drop at peak (share of 2.4%) | tile 0.5%, top 1.9% | 0.296% VDD, 0.228% VSS | 1.694% VDD, 1.760% VSS (1.493%, 1.564%) | sign-off ir |
+| IR drop of both levels at 1.25 x peak | <= 3% a rail | | 2.488% VDD, 2.485% VSS (2.236%, 2.240%) | IR sum |
+| power at the workload | goals 10.5 and 180.0 mW | 9.600 mW | 170.46 mW (172.22 mW), of it 134.83 mW for the macros and tiles | sign-off power |
 | fills, drains, child reads a cycle | 1, 1, 32 | | 1, 1, 32 | bench workload |
 | child read, parent read to readable child entry, shrink to freed line | <= 2, 8, 8 cycles | | 2, 4, 8 cycles | bench workload |
 | scan shift through every chain | every chain | 9 of 9 | 84 of 84 | scan shift |
 | reset checks, four-state | pass | | pass on the RTL and on the top's final netlist | reset checks |
 | BIST March on all eight macros, final netlist | pass | | march and march with a stuck bit pass in sign-off's gate-level runs and with all tiles as netlists | sign-off gatesim, `make lp-gates` |
-| control reset at any clock ratio | rules hold at 0.5, 1, 7.25, stopped | | every case passes | `make lp-eco-bench` |
+| control reset at any clock ratio; an access dropped at the reset | rules hold at 0.5, 1, 7.25, stopped; the access is performed as issued or not at all | | every case passes; the `ctrl_reset` run's dropped request, with a `MODE` write shown after it, is not performed (release 1.4's RTL performs it) | `make lp-eco-bench`, sign-off bench and faults |
 | the same with a random synchronizer model | every run passes with four-edge resets | | passes | `make lp-eco-bench-sync` |
-| synthesized cells (locked ceiling) | 64,000 tile, 56,000 top | 18,427 (17,664) | 30,970 own, spare cells apart | sign-off size |
+| the delivered RTL at child depth 12 | every run passes | | 12 of 12 runs pass | depth-12 bench check |
+| synthesized cells (locked ceiling) | 64,000 tile, 56,000 top | 18,427 | 30,959 own, spare cells apart (30,970) | sign-off size |
 | spare cells | | none | 68 spares (16 flops, 52 gates) and their 68 ties | floorplan check |
 | die area (outline goal) | 7,352 um2 tile, 122,500 um2 top | 7,350.4 um2 | 122,488.8 um2 | sign-off goals |
 | shapes past the outline | none | none, with the kit's waiver off | none, with the kit's waiver off | `make outline-check-lp` |
 
 ## Closed and open
 
-Release 1.4, at `3227617` (figures from the recorded runs, equal in the release runs):
-- Closed: the power goals (tile 9.600 mW, top 172.22 mW), both levels'
-  SIGNOFF PASS in their recorded runs, the PE window (+16.9 / +30.8 ps) and
-  every other figure of the table above, the outline with the kit's waiver off
-  at both levels, the top's VSS drop (design review O3), DRC by the default
-  draw and seeds 1 to 3 at both levels (the union of windows covers 91.3% of
-  the tile's die and 36.5% of the top's), the port traces of both RTLs (12 of 12
-  runs the same) and the fill-gate toggle check with their demos, and the own
-  checks of the release record.
-- Also closed: `make signoff` on a clean checkout of `3227617` (25 of 25
-  steps in one run) and the `--release` runs of both configurations.
-- Open: top DRC seeds past 3; glitch power at the fill gates
+Release 1.5, at `41eff0d` (figures from the recorded `make signoff` at
+`79d2aaf`, equal in the clean checkout's runs):
+- Closed: the control reset fault (an access dropped at the reset and
+  performed with the fields shown after it), by the accept edge that needs
+  `ctrl_req`, with the bench's `ctrl_reset` case, the fault
+  `accept_without_request` in sign-off's faults check, the clock-ratio and
+  synchronizer-model benches; the top laid out again and both levels' SIGNOFF
+  PASS with every own check, in the recorded run (26 of 26 steps), in `make
+  signoff` on a clean checkout (25 of 25) and with `--release`; the power goals (tile 9.600
+  mW, top 170.46 mW); the PE window (+37.2 / +17.3 ps) and every other figure
+  of the table above; the depth-12 bench check on the delivered RTL and bench
+  (12 of 12 runs); the interface rules on the control port, the registers,
+  the read port and the resets that were left open.
+- Open: DRC of the new top beyond sign-off's default draw (seeds 1 to 3 ran
+  on release 1.4's top, not on this one); glitch power at the fill gates
   (review P2); the port traces at depths other than 30 (P4); a gate that
-  closes a cycle late (P5).
+  closes a cycle late (P5); the SRAM views are placeholders and the
+  gate-level runs have no timing, as listed for release 1.3 below, with the
+  limits of the bench and of the synchronizer model listed there.
+
+Release 1.4, at `3227617`: signed off with its own figures
+([release 1.4 record](runs/signoff_release_1_4.rst)); it has the control
+reset fault that release 1.5 mends.
 
 Release 1.3:
 
@@ -160,8 +183,8 @@ Closed:
   SIGNOFF PASS with their frozen checks against release 1.2 in one clean
   checkout, in `make signoff` (the top's run repeated after running out of
   memory) and with `--release`.
-- Releases 1.0 to 1.2 signed off and stay buildable; `signoff/pending` is
-  empty.
+- Releases 1.0 to 1.2 signed off; each rebuilds at its commit.
+  `signoff/pending` is empty.
 
 Open and not checked:
 - The kit's cells draw their M1 rails and V0 contacts 9 nm across the cell
@@ -203,21 +226,20 @@ merge and the outline check, Verilator, rumur for the protocol models,
 Python 3 with pytest, and the `signoff` command, which is the project's
 sign-off. Only `SIGNOFF PASS` is signed off.
 
-- `make lp-flow` lays out release 1.4's tile and top from the fill-gated RTL,
-  `make lp-handoff` writes its set to `build/handoff_lp/`, `make lp-checks`
+- `make lp-flow` lays out release 1.5's tile and top from the fill-gated and
+  patched RTL, `make lp-handoff` writes its set to `build/handoff_lp/`, `make lp-checks`
   runs its own checks, `make outline-check-lp` the outline check with the
   kit's waiver off, `make lp-port-traces` and `make lp-fill-gate` the bench
   checks of the gating, `make lp-drc-seeds` and `make lp-drc-coverage` the
-  further DRC draws and their union, and `make signoff` signs off release 1.4.
-- `make edge-flow` lays out the tile and the respin top from the RTL and
-  runs release 1.3's edge stages on both (`build/flow/`), and `make
-  edge-handoff` writes release 1.3's set to `build/handoff_edge/`. `make
-  flow`, `make handoff`, `make eco-flow`, `make eco-handoff`, `make
-  respin-flow` and `make respin-handoff` do the same for releases 1.0 to 1.2.
-- `make signoff` rebuilds release 1.4's tile and top, runs the sign-off
+  further DRC draws and their union, and `make signoff` signs off release 1.5.
+- `make edge-flow`, `make edge-handoff`, `make eco-flow`, `make eco-handoff`,
+  `make respin-flow` and `make respin-handoff` run the flows of releases 1.1
+  to 1.3 at head from the patched RTL (see Releases); `make flow` and `make
+  handoff` build release 1.0.
+- `make signoff` rebuilds release 1.5's tile and top, runs the sign-off
   command on both with the own checks beside the top's run; with
   `SIGNOFF_RECORD=1` it writes both configurations' figures to
-  `runs/signoff.csv`. Releases 1.0 to 1.3 are signed off from their commits.
+  `runs/signoff.csv`. Releases 1.0 to 1.4 are signed off from their commits.
 - `make edge-checks` runs the own checks on release 1.3 (`make
   respin-checks` on release 1.2's top), `make outline-check` the outline
   check and `make outline-check-release-1-2` the same on release 1.2, where
@@ -234,14 +256,16 @@ sign-off. Only `SIGNOFF PASS` is signed off.
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It makes the patched sources, then runs groups side by side and ends
 with one line of passed and failed steps: the lock comparison, the models'
-tests, the reset checks, the clock-ratio benches and the fill-gating checks
-with their demos; release 1.4's top design, bench, mutant and coverage
-checks; its tile's design, bench and mutant checks; release 1.4's layouts
+tests, the reset checks, the depth-12 bench check on the delivered RTL, the
+clock-ratio benches and the fill-gating checks with their demos; release
+1.5's top design, bench, mutant and coverage checks; its tile's design, bench
+and mutant checks; release 1.5's layouts
 with their flow results, the outline check with the waiver off, the
 floorplan, scan and equivalence checks and the gate-level hierarchy runs,
-then the outline checks that must fail on release 1.3 (waiver off) and
-release 1.2; and sign-off's early checks on the placed tile and top. It
+then the outline checks that must fail on release 1.3's tile (waiver off)
+and on the respin flow's layouts; and sign-off's early checks on the placed tile and top. It
 leaves the sign-off runs, flat timing, the IR sum, the read-back of the
-views and the clock branches to `make signoff`. On a fresh clone of
-`462de8e` with an empty `HOME`, `.ci/run` passed 31 of 31 steps in 19
-minutes; later commits change documents only.
+views and the clock branches to `make signoff`. CI on release 1.5's commits
+is given by the landing's CI run; the last one recorded here, on a fresh
+clone of `462de8e` (release 1.4) with an empty `HOME`, passed 31 of 31 steps
+in 19 minutes.
