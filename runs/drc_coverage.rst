@@ -183,3 +183,25 @@ follow the seed and the die), and its union is again 91.3%; the top's union
 is 36.5% (37.0% on the first layouts). Each top draw took about two hours
 beside other runs. Seeds 4 and more were not run: they would have run beside
 the release runs, which were given the machine alone.
+
+Release 1.5
+-----------
+
+Release 1.5's top (p5 in ``runs.rst``; its tile is release 1.4's p3, whose
+draws above stand): the recorded sign-off run's default draw and seeds 1 to
+3, each ``signoff run signoff/operand_buffet_lp.toml --only drc --seed N -j
+2`` in a folder of its own, run side by side beside the ``--release`` runs,
+and ``scripts/drc_coverage.py`` on the four folders (``make lp-drc-seeds``
+would also have drawn the unchanged tile again).
+
+============  ========================  ==========================  ===========
+level         draw                      verdict                     union
+============  ========================  ==========================  ===========
+top           default, seeds 1, 2, 3    PASS each, 245 of 1,225     19.8%, 27.2%,
+                                        windows                     32.1%, 36.7%
+============  ========================  ==========================  ===========
+
+Each seed took about 4,740 s of its drc check. ``scripts/drc_seeds.py`` read
+the three runs: drc PASS in each, with 193,921 to 195,123 markers in 14 rules
+that the check does not judge. Seeds 4 and more were
+not run.

@@ -195,5 +195,5 @@ patched RTL with the change, not release 1.2's netlist.
 Not run
 -------
 
-DRC seeds past the sign-off runs' default draws, for this top. A timed
-gate-level run for glitch power (design review, P2).
+Top DRC seeds past 3 (seeds 1 to 3 pass, ``drc_coverage.rst``, Release
+1.5). A timed gate-level run for glitch power (design review, P2).

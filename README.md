@@ -156,8 +156,9 @@ Release 1.5, at `41eff0d` (figures from the recorded `make signoff` at
   of the table above; the depth-12 bench check on the delivered RTL and bench
   (12 of 12 runs); the interface rules on the control port, the registers,
   the read port and the resets that were left open.
-- Open: DRC of the new top beyond sign-off's default draw (seeds 1 to 3 ran
-  on release 1.4's top, not on this one); glitch power at the fill gates
+- Also closed: DRC of the new top by the default draw and seeds 1 to 3, the
+  union of windows covering 36.7% of its die ([DRC coverage](runs/drc_coverage.rst)).
+- Open: top DRC seeds past 3; glitch power at the fill gates
   (review P2); the port traces at depths other than 30 (P4); a gate that
   closes a cycle late (P5); the SRAM views are placeholders and the
   gate-level runs have no timing, as listed for release 1.3 below, with the
