@@ -63,8 +63,8 @@ Layout
 The top is laid out again from the floorplan in release 1.4's flow
 (``make lp-top``) from the patched RTL with the change; the accept logic
 feeds the state register and the 39 hold registers' enables, which a new run
-of the top times and repairs like any other logic. Synthesis: 30,975 cells
-(release 1.4: 30,970).
+of the top times and repairs like any other logic. Synthesis: 30,959
+cells by sign-off's count (release 1.4: 30,970).
 
 The flow's reports, against release 1.4's top (p4 in ``runs.rst``):
 
