@@ -266,7 +266,6 @@ floorplan, scan and equivalence checks and the gate-level hierarchy runs,
 then the outline checks that must fail on release 1.3's tile (waiver off)
 and on the respin flow's layouts; and sign-off's early checks on the placed tile and top. It
 leaves the sign-off runs, flat timing, the IR sum, the read-back of the
-views and the clock branches to `make signoff`. CI on release 1.5's commits
-is given by the landing's CI run; the last one recorded here, on a fresh
-clone of `462de8e` (release 1.4) with an empty `HOME`, passed 31 of 31 steps
-in 19 minutes.
+views and the clock branches to `make signoff`. On a fresh clone of
+`beacbae` with an empty `HOME`, `.ci/run` passed 31 of 31 steps in 13
+minutes; later commits change documents and records only.
