@@ -233,8 +233,9 @@ The request and the acknowledge cross between the clocks through two-flop
 synchronizers. Address, write data and read data cross as qualified data,
 held stable by the handshake. An access takes 5 ``ctrl_clk`` cycles from
 request to acknowledge with the functional clocks, 7 with ``clk`` at the
-``ctrl_clk`` frequency and 10 at half of it, one more when a synchronizer takes
-a change late, and as many to return to idle.
+``ctrl_clk`` frequency and 9 to 10 at half of it, and 5, 7 and 9 to return to
+idle (run record "Control port times"). Each synchronizer that takes a change
+one edge late adds a cycle of its own clock.
 
 Registers
 ---------
@@ -368,13 +369,12 @@ clocks, and with ``clk`` stopped.
 * The flush makes the first request after a reset slower. Counted from a
   request raised half a ``ctrl_clk`` cycle after the first rising edge that
   follows the pin's rise, to the rising edge after which ``ctrl_ack`` is high,
-  it takes 12.5 ``ctrl_clk`` cycles with the functional clocks, 18.5 with
-  ``clk`` at the ``ctrl_clk`` frequency and 25.5 to 26.5 with ``clk`` at half
-  of it (the bench's ratio cases, in the run record "Functional ECO: control
-  reset flush"). Each synchronizer that takes a change one edge late adds a
-  cycle of its own clock. With the bench's random synchronizer model the first
-  request took up to 16.5, 25.5 and 34.5 ``ctrl_clk`` cycles at the three
-  ratios (run record "Synchronizer model").
+  it takes 11.5 ``ctrl_clk`` cycles with the functional clocks, 17.5 with
+  ``clk`` at the ``ctrl_clk`` frequency and 24.5 to 25.5 with ``clk`` at half
+  of it. Each synchronizer that takes a change one edge late adds a cycle of
+  its own clock. With the bench's random synchronizer model the first request
+  took up to 15.5, 23.5 and 33.5 ``ctrl_clk`` cycles at the three ratios,
+  counted from the same point (run record "Control port times").
 * While ``clk`` is stopped the flush cannot end, so the next request waits
   until ``clk`` runs. It is never lost or merged with the abandoned access,
   which the core may still perform when ``clk`` starts again.
