@@ -203,5 +203,25 @@ top           default, seeds 1, 2, 3    PASS each, 245 of 1,225     19.8%, 27.2%
 
 Each seed took about 4,740 s of its drc check. ``scripts/drc_seeds.py`` read
 the three runs: drc PASS in each, with 193,921 to 195,123 markers in 14 rules
-that the check does not judge. Seeds 4 and more were
-not run.
+that the check does not judge.
+
+Seeds 4 to 9 were drawn later on the same final GDS as the default draw and
+seeds 1 to 3 (release 1.5's layout), by ``make lp-drc-seeds LP_DRC_SEEDS=
+LP_DRC_TOP_SEEDS="4 5 6" LP_DRC_JOBS=4`` at commit ``393d913`` and then with
+``"7 8 9"`` at ``af06d64``, three runs side by side at -j 4 with nothing else
+running, and ``scripts/drc_coverage.py`` on the default draw and seeds 1 to 9:
+
+============  ========================  ==========================  ===========
+level         draw                      verdict                     union
+============  ========================  ==========================  ===========
+top           seeds 4, 5, 6             PASS each, 245 of 1,225     40.1%, 43.9%,
+                                        windows                     46.6%
+top           seeds 7, 8, 9             PASS each, 245 of 1,225     48.7%, 51.6%,
+                                        windows                     54.6%
+============  ========================  ==========================  ===========
+
+Each took 2,753 to 2,828 s of its drc check; ``scripts/drc_seeds.py`` read
+drc PASS in each, with 190,341 to 197,359 markers in the 14 rules that the
+check does not judge. The union of the ten draws covers 54.6% of the die
+(66,819.7 of 122,488.8 um2); lines in
+``reports/release_1_5_drc_seeds_4_9.txt``. Seeds past 9 were not run.

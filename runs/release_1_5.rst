@@ -195,5 +195,5 @@ patched RTL with the change, not release 1.2's netlist.
 Not run
 -------
 
-Top DRC seeds past 3 (seeds 1 to 3 pass, ``drc_coverage.rst``, Release
-1.5). A timed gate-level run for glitch power (design review, P2).
+Top DRC seeds past 9 (the default draw and seeds 1 to 9 pass, their union
+54.6% of the die, ``drc_coverage.rst``, Release 1.5). A timed gate-level run for glitch power (design review, P2).

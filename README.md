@@ -156,13 +156,13 @@ Release 1.5, at `41eff0d` (figures from the recorded `make signoff` at
   of the table above; the depth-12 bench check on the delivered RTL and bench
   (12 of 12 runs); the interface rules on the control port, the registers,
   the read port and the resets that were left open.
-- Also closed: DRC of the new top by the default draw and seeds 1 to 3, the
-  union of windows covering 36.7% of its die ([DRC coverage](runs/drc_coverage.rst));
+- Also closed: DRC of the new top by the default draw and seeds 1 to 9, the
+  union of windows covering 54.6% of its die ([DRC coverage](runs/drc_coverage.rst));
   Interface's control port times (an access with `clk` at half of `ctrl_clk`,
   the first request after a control reset, the synchronizer model's maxima)
   as the benches of release 1.5's RTL measure them
   ([control port times](runs/control_port_times.rst)).
-- Open: top DRC seeds past 3; glitch power at the fill gates
+- Open: top DRC seeds past 9; glitch power at the fill gates
   (review P2); the port traces at depths other than 30 (P4); a gate that
   closes a cycle late (P5); the SRAM views are placeholders and the
   gate-level runs have no timing, as listed for release 1.3 below, with the
