@@ -7,6 +7,7 @@ LP_GATE_RUNS := workload random
 LP_OPEN_FAULT := tests/faults/fill_gate_open.patch
 LP_WRONG_FAULT := tests/faults/fill_gate_wrong_group.patch
 LP_HOLD_FAULT := tests/faults/pe_data_hold.patch
+LP_READ_HOLD_FAULT := tests/faults/read_hold_open.patch
 
 # The top and its eight tiles, and the children
 LP_TRACED_LEVELS := 9
@@ -55,7 +56,8 @@ lp_run_set = rm -f $(2)/summary.txt $(2)/*.log; \
 	test -s $(2)/summary.txt
 
 .PHONY: lp-port-traces lp-port-traces-demo lp-fill-gate lp-fill-gate-demo \
-	lp-traces-released lp-traces-gated lp-traces-wrong-group lp-traces-pe-data-hold lp-gate-released lp-gate-gated lp-gate-open lp-bench-open
+	lp-traces-released lp-traces-gated lp-traces-wrong-group lp-traces-pe-data-hold lp-gate-released lp-gate-gated lp-gate-open lp-bench-open \
+	lp-bench-read-hold lp-read-hold-demo
 
 # PORT TRACES
 # Release 1.3's RTL is the patched RTL without the define
@@ -150,3 +152,22 @@ lp-fill-gate-demo: lp-gate-released lp-gate-open lp-bench-open
 	else echo "bench on $(notdir $(LP_OPEN_FAULT)): PASS, $$runs of $(words $(LP_RUNS)) runs pass"; fi; \
 	if [ $$status -eq 0 ]; then echo "lp-fill-gate-demo: PASS, the toggle check fails on release 1.3 and on the open gate, which the bench passes"; \
 	else echo "lp-fill-gate-demo: FAIL"; exit 1; fi
+
+# READ DATA ACROSS A CORE RESET
+# The bench's ctrl_core_reset run on the gated RTL with the read-data hold register open outside the
+# access cycle. Passes only when that run fails on the read that the core performed before the reset.
+$(LP_CHECK_ROOT)/fault_read_hold/rtl/ctrl_port.sv: $(ECO_SRC)/applied $(LP_READ_HOLD_FAULT)
+	@$(call lp_fault_copy,$(LP_READ_HOLD_FAULT),$(LP_CHECK_ROOT)/fault_read_hold)
+
+lp-bench-read-hold: $(LP_CHECK_ROOT)/fault_read_hold/rtl/ctrl_port.sv
+	@$(lp_need_defines)
+	@$(call lp_file_list,$(LP_CHECK_ROOT)/fault_read_hold/rtl,$(LP_DESIGN_DEFINES),,$(LP_CHECK_ROOT)/bench_read_hold/files.f)
+	@$(call lp_run_set,$(LP_CHECK_ROOT)/bench_read_hold/files.f,$(LP_CHECK_ROOT)/bench_read_hold,ctrl_core_reset)
+
+lp-read-hold-demo: lp-bench-read-hold
+	@if grep -q '^FAIL ctrl_core_reset ' $(LP_CHECK_ROOT)/bench_read_hold/summary.txt && \
+		grep -q '^BENCH FAIL read performed by the core before the core reset returned' \
+			$(LP_CHECK_ROOT)/bench_read_hold/ctrl_core_reset.bench.log; then \
+		echo "lp-read-hold-demo: PASS, the ctrl_core_reset run fails on $(notdir $(LP_READ_HOLD_FAULT)) at a read performed before the core reset"; \
+	else echo "lp-read-hold-demo: FAIL, the ctrl_core_reset run on $(notdir $(LP_READ_HOLD_FAULT)) did not fail at a read performed before the core reset"; \
+		cat $(LP_CHECK_ROOT)/bench_read_hold/summary.txt 2>/dev/null; exit 1; fi
