@@ -162,6 +162,15 @@ Release 1.5, at `41eff0d` (figures from the recorded `make signoff` at
   the first request after a control reset, the synchronizer model's maxima)
   as the benches of release 1.5's RTL measure them
   ([control port times](runs/control_port_times.rst)).
+- Also closed: a read that the core performed before a core reset returns
+  the value read. The bench's `ctrl_core_reset` run now lets the reset pin
+  fall at each of 30 `clk` edges before `ctrl_ack` and holds every read
+  whose pin fell at or after the `ctrl_clk` edge two before it to the value
+  read; 16 such reads in `make lp-eco-bench` at this commit. `make
+  lp-read-hold-demo`, in CI, passes only when that run fails on the fault
+  `read_hold_open` (the read-data hold register loading outside the access
+  cycle), which the bench's other eleven runs pass (run once by hand on
+  the fault at this commit).
 - Open: top DRC seeds past 9; glitch power at the fill gates
   (review P2); the port traces at depths other than 30 (P4); a gate that
   closes a cycle late (P5); the SRAM views are placeholders and the
@@ -262,7 +271,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It makes the patched sources, then runs groups side by side and ends
 with one line of passed and failed steps: the lock comparison, the models'
 tests, the reset checks, the depth-12 bench check on the delivered RTL, the
-clock-ratio benches and the fill-gating checks with their demos; release
+clock-ratio benches, the fill-gating checks with their demos and the demo of
+the read across a core reset; release
 1.5's top design, bench, mutant and coverage checks; its tile's design, bench
 and mutant checks; release 1.5's layouts
 with their flow results, the outline check with the waiver off, the
