@@ -166,11 +166,11 @@ Release 1.5, at `41eff0d` (figures from the recorded `make signoff` at
   the value read. The bench's `ctrl_core_reset` run now lets the reset pin
   fall at each of 30 `clk` edges before `ctrl_ack` and holds every read
   whose pin fell at or after the `ctrl_clk` edge two before it to the value
-  read; 16 such reads in `make lp-eco-bench` at this commit. `make
+  read; 16 such reads in `make lp-eco-bench` at `868e5b1`. `make
   lp-read-hold-demo`, in CI, passes only when that run fails on the fault
   `read_hold_open` (the read-data hold register loading outside the access
   cycle), which the bench's other eleven runs pass (run once by hand on
-  the fault at this commit).
+  the fault at `868e5b1`).
 - Open: top DRC seeds past 9; glitch power at the fill gates
   (review P2); the port traces at depths other than 30 (P4); a gate that
   closes a cycle late (P5); the SRAM views are placeholders and the
