@@ -29,7 +29,7 @@
      end
    end
  
-@@ -1374,7 +1385,630 @@
+@@ -1344,7 +1355,630 @@
      end_run("core_reset");
    endtask
  
@@ -661,7 +661,7 @@
    task automatic run_ctrl_reset();
      logic [31:0] data;
      int unsigned fills_before;
-@@ -1409,6 +2043,18 @@
+@@ -1379,6 +2013,18 @@
        endcase
        fills_before = fills_booked;
  
@@ -680,7 +680,7 @@
        // Control reset
        @(negedge ctrl_clk);
        ctrl_rst_n = 1'b0;
-@@ -1443,9 +2089,31 @@
+@@ -1413,9 +2059,31 @@
      reg_write(REG_MODE, 32'h1);
      gbuf_set(1'b1, MASK_RANDOM, 0, 1, 400);
      wait_cycles(500);
@@ -712,7 +712,7 @@
    // Core reset at each phase of a control access
    task automatic run_ctrl_core_reset();
      logic [31:0] data;
-@@ -1954,6 +2622,7 @@
+@@ -1893,6 +2561,7 @@
        "unicast_window": run_unicast_window();
        "core_reset": run_core_reset();
        "ctrl_reset": run_ctrl_reset();

@@ -51,7 +51,8 @@ small_checks() {
   step small port-traces-demo make lp-port-traces-demo
   step small fill-gate make lp-fill-gate
   step small fill-gate-demo make lp-fill-gate-demo
-  step small read-hold-demo make lp-read-hold-demo
+  step small read-reset make lp-read-reset
+  step small read-reset-demo make lp-read-reset-demo
 }
 
 # The hand-off set's layouts: release 1.5's tile and top. Sign-off's early runs start as soon as

@@ -57,7 +57,7 @@ lp_run_set = rm -f $(2)/summary.txt $(2)/*.log; \
 
 .PHONY: lp-port-traces lp-port-traces-demo lp-fill-gate lp-fill-gate-demo \
 	lp-traces-released lp-traces-gated lp-traces-wrong-group lp-traces-pe-data-hold lp-gate-released lp-gate-gated lp-gate-open lp-bench-open \
-	lp-bench-read-hold lp-read-hold-demo
+	lp-read-reset-runs lp-read-reset-fault-runs lp-read-reset lp-read-reset-demo
 
 # PORT TRACES
 # Release 1.3's RTL is the patched RTL without the define
@@ -153,21 +153,58 @@ lp-fill-gate-demo: lp-gate-released lp-gate-open lp-bench-open
 	if [ $$status -eq 0 ]; then echo "lp-fill-gate-demo: PASS, the toggle check fails on release 1.3 and on the open gate, which the bench passes"; \
 	else echo "lp-fill-gate-demo: FAIL"; exit 1; fi
 
-# READ DATA ACROSS A CORE RESET
-# The bench's ctrl_core_reset run on the gated RTL with the read-data hold register open outside the
-# access cycle. Passes only when that run fails on the read that the core performed before the reset.
+# READS ACROSS A CORE RESET
+# A bench of its own at the top's ports: reads of MODE with the core reset pin falling at each of
+# the 30 clk edges before ctrl_ack, at the functional clocks and three ctrl_clk phases. A read whose
+# pin fell at or after the ctrl_clk edge two before ctrl_ack must return the value read.
+LP_READ_RESET_BENCH := tb/ctrl_read_reset_tb.sv
+LP_READ_RESET_TOP := ctrl_read_reset_tb
+LP_READ_RESET_PHASES := 0.3 1.25 3.7
+
+# $(call lp_read_reset_list,RTL_DIR,LIST): the design's defines and files taken from RTL_DIR, the
+# simulation models and the bench
+lp_read_reset_list = mkdir -p $(dir $(2)) && \
+	printf '%s\n' $(LP_DESIGN_DEFINES) $(patsubst $(ECO_SRC)/rtl/%,$(1)/%,$(LP_DESIGN_FILES)) \
+		$(filter-out $(LP_DESIGN_FILES),$(sort $(wildcard $(ECO_SRC)/sim/*.sv))) $(LP_READ_RESET_BENCH) > $(2) && \
+	{ grep -q -x -F '$(1)/ctrl_port.sv' $(2) || { echo "$(2): no $(1)/ctrl_port.sv"; exit 1; }; }
+
+# $(call lp_read_reset_runs,FILE_LIST,DIR): one run a phase, each judged into DIR/summary.txt
+lp_read_reset_runs = rm -f $(2)/summary.txt $(2)/*.log; \
+	$(foreach phase,$(LP_READ_RESET_PHASES),\
+	  $(call bench_run,$(LP_CHECK_CPUS) $(call simulate,$(1),$(LP_READ_RESET_TOP),+ctrl_phase_ns=$(phase) +period_ns=$(BENCH_PERIOD_NS)) < /dev/null,$(2)/phase_$(phase).log,phase_$(phase),$(2)/summary.txt);) \
+	test -s $(2)/summary.txt
+
+lp-read-reset-runs: $(ECO_SRC)/applied
+	@$(lp_need_defines)
+	@$(call lp_read_reset_list,$(ECO_SRC)/rtl,$(LP_CHECK_ROOT)/read_reset/files.f)
+	@$(call lp_read_reset_runs,$(LP_CHECK_ROOT)/read_reset/files.f,$(LP_CHECK_ROOT)/read_reset)
+
+# Passes only when a run passes at every phase
+lp-read-reset: lp-read-reset-runs
+	@runs=$$(grep -c '^PASS' $(LP_CHECK_ROOT)/read_reset/summary.txt); \
+	if grep -q '^FAIL' $(LP_CHECK_ROOT)/read_reset/summary.txt || [ "$$runs" -ne $(words $(LP_READ_RESET_PHASES)) ]; then \
+		echo "lp-read-reset: FAIL, $$runs of $(words $(LP_READ_RESET_PHASES)) phases pass"; exit 1; fi; \
+	echo "lp-read-reset: PASS, $$runs of $(words $(LP_READ_RESET_PHASES)) phases pass"; \
+	grep -h '^FIGURE' $(LP_CHECK_ROOT)/read_reset/phase_*.log
+
+# The same runs on the gated RTL with the read-data hold register loading outside the access cycle
 $(LP_CHECK_ROOT)/fault_read_hold/rtl/ctrl_port.sv: $(ECO_SRC)/applied $(LP_READ_HOLD_FAULT)
 	@$(call lp_fault_copy,$(LP_READ_HOLD_FAULT),$(LP_CHECK_ROOT)/fault_read_hold)
 
-lp-bench-read-hold: $(LP_CHECK_ROOT)/fault_read_hold/rtl/ctrl_port.sv
+lp-read-reset-fault-runs: $(LP_CHECK_ROOT)/fault_read_hold/rtl/ctrl_port.sv
 	@$(lp_need_defines)
-	@$(call lp_file_list,$(LP_CHECK_ROOT)/fault_read_hold/rtl,$(LP_DESIGN_DEFINES),,$(LP_CHECK_ROOT)/bench_read_hold/files.f)
-	@$(call lp_run_set,$(LP_CHECK_ROOT)/bench_read_hold/files.f,$(LP_CHECK_ROOT)/bench_read_hold,ctrl_core_reset)
+	@$(call lp_read_reset_list,$(LP_CHECK_ROOT)/fault_read_hold/rtl,$(LP_CHECK_ROOT)/read_reset_fault/files.f)
+	@$(call lp_read_reset_runs,$(LP_CHECK_ROOT)/read_reset_fault/files.f,$(LP_CHECK_ROOT)/read_reset_fault)
 
-lp-read-hold-demo: lp-bench-read-hold
-	@if grep -q '^FAIL ctrl_core_reset ' $(LP_CHECK_ROOT)/bench_read_hold/summary.txt && \
-		grep -q '^BENCH FAIL read performed by the core before the core reset returned' \
-			$(LP_CHECK_ROOT)/bench_read_hold/ctrl_core_reset.bench.log; then \
-		echo "lp-read-hold-demo: PASS, the ctrl_core_reset run fails on $(notdir $(LP_READ_HOLD_FAULT)) at a read performed before the core reset"; \
-	else echo "lp-read-hold-demo: FAIL, the ctrl_core_reset run on $(notdir $(LP_READ_HOLD_FAULT)) did not fail at a read performed before the core reset"; \
-		cat $(LP_CHECK_ROOT)/bench_read_hold/summary.txt 2>/dev/null; exit 1; fi
+# Passes only when the run fails at every phase on a read performed before the reset
+lp-read-reset-demo: lp-read-reset-fault-runs
+	@status=0; \
+	for phase in $(LP_READ_RESET_PHASES); do \
+		log=$(LP_CHECK_ROOT)/read_reset_fault/phase_$$phase.log; \
+		if grep -q "^FAIL phase_$$phase " $(LP_CHECK_ROOT)/read_reset_fault/summary.txt && \
+			grep -q 'read performed by the core before the core reset returned' $$log; then \
+			echo "phase $$phase: the run fails, $$(grep -c 'read performed by the core before the core reset returned' $$log) reads"; \
+		else echo "phase $$phase: the run did not fail at a read performed before the core reset"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "lp-read-reset-demo: PASS, the bench fails on $(notdir $(LP_READ_HOLD_FAULT)) at every phase"; \
+	else echo "lp-read-reset-demo: FAIL"; exit 1; fi

@@ -651,36 +651,6 @@ module operand_buffet_tb;
   // CONTROL PORT
   // ===========================================================================
 
-  // Edge times for reads across a core reset: the last fall of rst_n, the last three rising
-  // edges of ctrl_clk, and the edge two before the one after which ctrl_ack last rose
-  realtime rst_fall_time;
-  realtime ctrl_edge_time [3];
-  realtime ack_edge_before2;
-
-  always @(negedge rst_n) rst_fall_time = $realtime;
-
-  always @(posedge ctrl_clk) begin
-    ctrl_edge_time[2] = ctrl_edge_time[1];
-    ctrl_edge_time[1] = ctrl_edge_time[0];
-    ctrl_edge_time[0] = $realtime;
-  end
-
-  always @(posedge ctrl_ack) ack_edge_before2 = ctrl_edge_time[2];
-
-  // A read of MODE, written 0 before it, with a core reset pin fall during it. The core's
-  // acknowledge reaches ctrl_clk through a two-flop synchronizer, so the core performed the read
-  // at or before the ctrl_clk edge two before the one after which ctrl_ack rose. A pin falling at
-  // or after that edge reaches the registers three clk edges later at the earliest (Interface,
-  // Core reset), so the read came first and returns the value read, 0.
-  task automatic read_before_reset_check(input logic [31:0] data, inout int count);
-    if (rst_fall_time < ack_edge_before2) return;
-    count++;
-    if (data !== 32'h0) begin
-      fail($sformatf("read performed by the core before the core reset returned MODE %h, expected 0 (rst_n fell at %0.3f ns, ctrl_clk edge two before ctrl_ack at %0.3f ns)",
-                     data, rst_fall_time, ack_edge_before2));
-    end
-  endtask
-
   task automatic ctrl_raise(input logic we, input logic [5:0] address, input logic [31:0] data);
     @(negedge ctrl_clk);
     ctrl_we = we;
@@ -1452,10 +1422,7 @@ module operand_buffet_tb;
     logic acked;
     logic [31:0] mode;
     int delays [13];
-    int reads_before_reset;
-    int span;
     delays = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 13, 17, 22};
-    reads_before_reset = 0;
 
     // Read acknowledged before the core reset
     reg_write(REG_MODE, 32'h0);
@@ -1525,37 +1492,8 @@ module operand_buffet_tb;
       ctrl_release();
       if (data !== 32'h0 && data !== 32'h1) fail($sformatf("MODE read %h across a core reset", data));
       if (acked && data !== 32'h0) fail("read acknowledged before the core reset changed its data");
-      read_before_reset_check(data, reads_before_reset);
       while (resetting || pin_low) @(posedge clk);
     end
-
-    // Reads with the pin falling at each of the 30 clk edges before the rise of ctrl_ack, about
-    // four ctrl_clk cycles, so that the two before it are met also when a synchronizer takes a
-    // change one edge late; the first read, without a reset, gives the span
-    reg_write(REG_MODE, 32'h0);
-    ctrl_raise(1'b0, REG_MODE, '0);
-    span = 0;
-    while (ctrl_ack !== 1'b1) begin
-      @(posedge clk);
-      span++;
-      if (span > 4 * CTRL_TIMEOUT) fatal("ctrl_ack never rose");
-    end
-    ctrl_wait_ack(data);
-    ctrl_release();
-    if (data !== 32'h0) fail($sformatf("MODE read %h, expected 0", data));
-    for (int offset = 30; offset >= 1; offset--) begin
-      reg_write(REG_MODE, 32'h0);
-      ctrl_raise(1'b0, REG_MODE, '0);
-      wait_cycles((span > offset) ? span - offset : 0);
-      reset_request = 2;
-      ctrl_wait_ack(data);
-      ctrl_release();
-      if (data !== 32'h0 && data !== 32'h1) fail($sformatf("MODE read %h across a core reset", data));
-      read_before_reset_check(data, reads_before_reset);
-      while (resetting || pin_low) @(posedge clk);
-    end
-    $display("FIGURE reads_before_reset %0d", reads_before_reset);
-    if (reads_before_reset < 10) fail($sformatf("only %0d reads met a core reset falling after the core had performed them, expected 10 or more", reads_before_reset));
 
     // Traffic after it all
     reg_write(REG_MODE, 32'h1);
