@@ -170,9 +170,9 @@ Second reading
      - medium
      - The read-data hold register, the acknowledge and the request
        synchronizer are not cleared by the core reset.
-     - ``ctrl_core_reset``, whose reads with the reset pin falling in the
-       two ``ctrl_clk`` cycles before ``ctrl_ack`` must return the value
-       read; ``make lp-read-hold-demo``
+     - ``ctrl_core_reset``; ``make lp-read-reset``, whose reads with the
+       reset pin falling in the two ``ctrl_clk`` cycles before ``ctrl_ack``
+       must return the value read, and its demo on a fault
    * - S4
      - With a tile step of 86 um and same-rail M7 straps every 20 um, tile
        columns see the straps at different offsets, and one tile IR run

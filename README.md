@@ -163,14 +163,18 @@ Release 1.5, at `41eff0d` (figures from the recorded `make signoff` at
   as the benches of release 1.5's RTL measure them
   ([control port times](runs/control_port_times.rst)).
 - Also closed: a read that the core performed before a core reset returns
-  the value read. The bench's `ctrl_core_reset` run now lets the reset pin
-  fall at each of 30 `clk` edges before `ctrl_ack` and holds every read
-  whose pin fell at or after the `ctrl_clk` edge two before it to the value
-  read; 16 such reads in `make lp-eco-bench` at `868e5b1`. `make
-  lp-read-hold-demo`, in CI, passes only when that run fails on the fault
-  `read_hold_open` (the read-data hold register loading outside the access
-  cycle), which the bench's other eleven runs pass (run once by hand on
-  the fault at `868e5b1`).
+  the value read. The bench, a locked file, accepts either `MODE` value for
+  such a read unless `ctrl_ack` is already high, so a bench of its own,
+  `tb/ctrl_read_reset_tb.sv`, drives the top's ports: reads of `MODE` with
+  the reset pin falling at each of the 30 `clk` edges before `ctrl_ack`, at
+  the functional clocks and three `ctrl_clk` phases. A read whose pin fell
+  at or after the `ctrl_clk` edge two before `ctrl_ack` must return the
+  value read, and each sweep must have at least 10 such reads (14 to 16 in
+  `make lp-read-reset` at `9e540b4`). `make lp-read-reset-demo` passes only
+  when that bench fails at every phase on the fault `read_hold_open` (the
+  read-data hold register loading outside the access cycle), which the
+  bench's twelve runs all pass (run once by hand at `9e540b4`). Both are
+  in CI.
 - Open: top DRC seeds past 9; glitch power at the fill gates
   (review P2); the port traces at depths other than 30 (P4); a gate that
   closes a cycle late (P5); the SRAM views are placeholders and the
@@ -244,7 +248,8 @@ sign-off. Only `SIGNOFF PASS` is signed off.
   patched RTL, `make lp-handoff` writes its set to `build/handoff_lp/`, `make lp-checks`
   runs its own checks, `make outline-check-lp` the outline check with the
   kit's waiver off, `make lp-port-traces` and `make lp-fill-gate` the bench
-  checks of the gating, `make lp-drc-seeds` and `make lp-drc-coverage` the
+  checks of the gating, `make lp-read-reset` the reads across a core reset,
+  `make lp-drc-seeds` and `make lp-drc-coverage` the
   further DRC draws and their union, and `make signoff` signs off release 1.5.
 - `make edge-flow`, `make edge-handoff`, `make eco-flow`, `make eco-handoff`,
   `make respin-flow` and `make respin-handoff` run the flows of releases 1.1
@@ -271,8 +276,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It makes the patched sources, then runs groups side by side and ends
 with one line of passed and failed steps: the lock comparison, the models'
 tests, the reset checks, the depth-12 bench check on the delivered RTL, the
-clock-ratio benches, the fill-gating checks with their demos and the demo of
-the read across a core reset; release
+clock-ratio benches, the fill-gating checks and the check of reads across
+a core reset, each with its demo; release
 1.5's top design, bench, mutant and coverage checks; its tile's design, bench
 and mutant checks; release 1.5's layouts
 with their flow results, the outline check with the waiver off, the
