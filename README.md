@@ -286,5 +286,5 @@ then the outline checks that must fail on release 1.3's tile (waiver off)
 and on the respin flow's layouts; and sign-off's early checks on the placed tile and top. It
 leaves the sign-off runs, flat timing, the IR sum, the read-back of the
 views and the clock branches to `make signoff`. On a fresh clone of
-`beacbae` with an empty `HOME`, `.ci/run` passed 31 of 31 steps in 13
-minutes; later commits change documents and records only.
+`bee2879` with an empty `HOME`, `.ci/run` passed 33 of 33 steps in 22
+minutes; later commits change documents only.
